@@ -275,7 +275,8 @@ Ports of ppe_tile
 
 The tile is hardened once and placed eight times. Its ports are registered at
 the boundary: a flip-flop drives every output and every input feeds a
-flip-flop, with no logic between.
+flip-flop. The only logic between is the synchronous reset of the valid bits
+and the clock-gate enable that ``hdr_in_valid`` drives.
 
 ==================  =====  =====  =======================================================
 Port                Dir    Width  Description
@@ -298,14 +299,19 @@ Port                Dir    Width  Description
 ``scan_out``        out    8      Scan chain outputs
 ==================  =====  =====  =======================================================
 
-A header spends 5S+1 cycles in a tile: ``hdr_out_*`` carries on edge ``T +
-5S + 1`` what ``hdr_in_*`` carried on edge ``T``. ``key_*`` carries the
-packet's key (or table access) from edge ``T + 5S - 2``. For a header that
-entered the tile on edge ``T'``, ``res_*`` is sampled on edge ``T' + 3``, which
-is six edges after the previous tile's key flop was loaded.
+A header spends 5S+1 cycles in a tile. Count as edge ``T`` the edge on which
+the tile's input register samples ``hdr_in_*``. The exit register is loaded on
+edge ``T + 5S``, so the next tile samples ``hdr_out_*`` on edge ``T + 5S + 1``.
+The key flops are loaded on edge ``T + 5S - 2`` and the engine samples
+``key_*`` on edge ``T + 5S - 1``. For the header sampled on edge ``T``, the
+tile samples ``res_*`` on edge ``T + 3``, six edges after the previous tile's
+key flops were loaded. When ``key_op`` is none, ``key_index`` and ``key_data``
+are undefined and the engine ignores them.
 
 The read response of table ``i`` is written into the response field by the
-first stage of tile ``i+1``, or by egress for table 7. Tile 0's ``res_*`` is
+first stage of tile ``i+1``, or by egress for table 7. Either recognises it as
+a table read (kind 2, target 1) whose table count is 15 on arrival, that is,
+one that passed zero in the tile before, while ``res_valid`` is high. Tile 0's ``res_*`` is
 tied inactive by the top.
 
 Lookup engine
