@@ -27,7 +27,8 @@ Port           Dir    Width  Description
 ``scan_out``   out    8      Scan chain outputs
 =============  =====  =====  ==========================================================
 
-Every output is driven directly by a flip-flop. ``in_valid`` and ``in_data``
+Every output is driven directly by a flip-flop (``scan_out`` once the chains
+are stitched; before scan insertion it is tied low). ``in_valid`` and ``in_data``
 are sampled on the rising edge of ``clk``. ``out_data`` is undefined in a cycle
 in which ``out_valid`` is low.
 
@@ -321,6 +322,7 @@ Lookup engine
 returns ``res_*`` to the tile after it (or egress), exactly six register steps
 after the tile's key flop: engine key register, SRAM address, read-data
 register, compare register, result register, and the next tile's input
-register. ``res_valid`` is high for lookups and reads, and low for writes and
+register. For lookup 7 the sixth step is the egress output register, which
+merges the result. ``res_valid`` is high for lookups and reads, and low for writes and
 empty slots. ``res_hit`` and ``res_data`` are zero whenever ``res_valid`` is
 low, and ``res_hit`` is zero for a read.
