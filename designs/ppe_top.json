@@ -1,0 +1,77 @@
+{
+  "top": "ppe_top",
+  "files": [
+    "rtl/ppe_pkg.sv",
+    "rtl/ppe_clock_gate.sv",
+    "rtl/ppe_extract.sv",
+    "rtl/ppe_alu.sv",
+    "rtl/ppe_insert.sv",
+    "rtl/ppe_microcode_store.sv",
+    "rtl/ppe_stage.sv",
+    "rtl/ppe_tile.sv",
+    "rtl/ppe_reset_sync.sv",
+    "rtl/ppe_reset_pipe.sv",
+    "rtl/ppe_lookup_ram.sv",
+    "rtl/ppe_lookup.sv",
+    "rtl/ppe_ingress.sv",
+    "rtl/ppe_egress.sv",
+    "rtl/ppe_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "ppe_tb",
+    "files": [
+      "tb/ppe_model.sv",
+      "tb/ppe_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=smoke",
+      "+test=config_all",
+      "+test=hazards",
+      "+test=gaps",
+      "+test=reset_idle",
+      "+test=reset_traffic",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=readback",
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/ppe_model.sv",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/ppe_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_headers_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "IP Router for Next-Generation Network"
+    ]
+  }
+}

@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+the faults they could show. A second set of cases (S1 to S4) came from a later
+reading of the plan. Each row gives the failing case, its severity, the fix,
+and the test or run that covers it. The status column says whether that test
+has been run on the design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 18 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - Header registers gated by the incoming valid, valid bit included: after
+       a header and an idle cycle the egress repeats it, and reset never acts
+       behind a closed gate.
+     - high
+     - Valid bits, ``key_op``, ``res_valid`` and the reset registers on the
+       free-running clock with a reset; only data bits gated.
+     - Bench run ``gaps`` (traffic 1,0,0,0,1, two headers out); ``reset_traffic``
+       (reset with ``in_valid`` 0 after traffic); the four-state run.
+     - open
+   * - R2
+     - Microcode executes on configuration packets: unwritten microcode turns
+       the kind and ``key_op`` to X, and a program can rewrite a packet's kind.
+     - high
+     - Microcode runs on data packets only. Write-back and the egress merge
+       cannot reach the kind or configuration fields. ``key_op`` depends on
+       valid, kind, target and table count alone.
+     - Four-state run from X writing and reading stage 0 word 0, the last
+       stage's word 7 and a bucket of table 7; configuration writes among the
+       workload's traffic.
+     - open
+   * - R3
+     - The SRAM turned to R90 has its M4 pins under its own M4 obstruction, on
+       a horizontal edge.
+     - high
+     - A route trial of one notch decides; the fallback is the project's own
+       abstract of the same memory at R0 with pins on M5.
+     - Notch route trial in runs/.
+     - open
+   * - R4
+     - Eight tiles from one netlist cannot decode an absolute stage or table
+       number.
+     - medium
+     - Relative addressing: stage and table counts decremented in flight.
+     - Bench run ``config_all``: every word of every stage and one bucket per
+       table written with distinct values and read back; lookups hit only in
+       their own table.
+     - open
+   * - R5
+     - A 128-bit bucket read does not fit ``res_data``, and a table 7 read
+       could only land in the metadata.
+     - medium
+     - A table read returns one named entry. Every read response goes by
+       fixed logic into the 64-bit response field of the window.
+     - Bench run ``readback``: entries differing in every bit from tables 0, 6
+       and 7, and microcode words with every pattern in the kind and profile
+       positions.
+     - open
+   * - R6
+     - The kit's technology LEF cannot state the tile's L outline, so the top
+       cannot place the engine in the notch.
+     - medium
+     - Top floorplan trial chooses the mechanism. Signoff's bounding-box macro
+       overlap is a tool limit, with the project's outline check standing in.
+     - Top trial through detailed placement, check_placement and the early
+       sign-off run; the outline check seen to fail once.
+     - open
+   * - R7
+     - The top tree balanced to the tile clock pins misses hold on every
+       top-to-tile path at the fast corner by the tile's insertion delay.
+     - medium
+     - Balance to the tiles' internal registers, adding each tile's insertion
+       delay at its clock pin.
+     - Flat timing at SS and FF with the tile parasitics, before and after.
+     - open (needs the clock tree)
+   * - R8
+     - With two bump rows the top's drop exceeds a 1.6% share.
+     - medium
+     - Share 0.5% tile and 2.5% top at 1.25 times peak; M7 to M9 nearly solid
+       over the tiles; bumps fed over their pads.
+     - Top grid trial with the tile's trial-synthesis power and 8 mW per SRAM,
+       then the sign-off drop check.
+     - open
+   * - R9
+     - The plan said the engine could never take another step; with two
+       stages per tile one step is spare.
+     - low
+     - Stated as a reserve in the specification.
+     - Bench checks the exact latency; RTL assertions on the engine latency.
+     - open
+   * - R10
+     - The header accepted in the first cycle after reset reaches tile 0 while
+       its valid is still held clear, and is lost.
+     - low
+     - Equal reset depth to every unit and a stated first accepted edge.
+     - Bench runs ``reset_idle`` and ``reset_traffic``: a header at the first
+       accepted edge and one edge earlier.
+     - open
+   * - R11
+     - The tile is 1.56:1, not about 2:1.
+     - low
+     - The specification derives the outline from the bump pitch.
+     - The floorplan check prints the aspect ratio beside utilization.
+     - open
+   * - S1
+     - Tile-to-tile hold has no budget, and the channels allow no repair at
+       the top.
+     - high
+     - A fast-corner hold budget on every tile header, result and scan input,
+       met by delay cells inside the tile.
+     - Tile constraints; flat timing at FF.
+     - open
+   * - S2
+     - The top's I/O delays have no stated clock reference, while the egress
+       is over a millimetre from the clock pin.
+     - medium
+     - Port delays count from the mean clock arrival at the port registers,
+       and the integration notes publish that arrival for the neighbours.
+     - Sign-off timing of the top's ports with a built tree.
+     - open (needs the clock tree)
+   * - S3
+     - An entry has no valid bit, so a table cleared with zeros returns a hit
+       for key 0.
+     - medium
+     - An empty tag that hashes to another bucket, stated per bucket; entry 0
+       wins a double match.
+     - Bench run ``hazards``: key 0 against the empty tag and against zeros;
+       a double match.
+     - open
+   * - S4
+     - A microcode write with table count 0 also overwrites a bucket of table
+       0, since packets had no target type.
+     - medium
+     - A target bit selects microcode or table, and the other count is
+       ignored.
+     - Bench run ``hazards``: each type with the unused count at zero.
+     - open

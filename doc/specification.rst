@@ -1,0 +1,272 @@
+Glandon-PPE specification
+=========================
+
+Glandon-PPE is the header-processing pipeline of a router network processor.
+The chip carries four of them, one for each 800 Gb/s port group. Each takes one
+576-bit header per cycle from the parser, runs it through 16 microcoded stages
+and eight table lookups, and hands it to the traffic manager at 1.125 GHz,
+which is 1.125 Gpps and line rate for 800 Gb/s at frames of 70 bytes and up.
+It is built in ASAP7 as eight identical hardened tiles (``ppe_tile``) in one
+row and a top level (``ppe_top``) that holds the ingress, the egress, the eight
+lookup engines and their SRAMs.
+
+The behaviour at the ports, the stream word, the instruction and the
+configuration packets are given in the interface guide.
+This page gives the structure behind them: the pipeline, the lookup engine,
+reset, clocking, scan, the floorplan, the power grid and the timing budgets.
+The processing model follows the packet processing unit of "IP Router for
+Next-Generation Network" (section 2.1.2): a unit works on a packet only while
+the packet passes through its registers, so the work available is set by the
+number of register steps, and the throughput does not depend on the program.
+
+Partitions
+----------
+
+==================  ===========  ===========================================
+Module              Level        Content
+==================  ===========  ===========================================
+``ppe_top``         top          ingress, eight tiles, eight engines, egress,
+                                 reset synchronizer and distribution
+``ppe_tile``        hardened     ``STAGES_PER_TILE`` stages, key flops,
+                                 result input flops, exit register
+``ppe_stage``       in tile      five register steps c0 to c4
+``ppe_lookup``      top          hash, SRAM access, two-tag compare
+``ppe_lookup_ram``  top          wrapper of the kit macro ``fakeram_256x128``
+``ppe_clock_gate``  both         wrapper of the kit's integrated clock gate
+``ppe_reset_sync``  top          two-flop reset synchronizer
+==================  ===========  ===========================================
+
+``STAGES_PER_TILE`` is set in the package ``ppe_pkg`` and is never overridden
+at an instance. The eight tiles are one netlist, so no tile knows its position.
+This is why configuration packets address their target relatively (see the
+interface guide, section Configuration packets).
+
+Pipeline
+--------
+
+One stage is five register steps. Each step's valid bit is on the free-running
+clock with a synchronous reset. Its data bits sit behind a clock gate that the
+incoming valid enables, so an idle slot never reloads a header.
+
+=====  ==================================================================
+Step   Work done on the header held in the step's register
+=====  ==================================================================
+c0     The profile selects one of eight microcode words. A configuration
+       packet has its stage count decremented, and a microcode write or read
+       that addresses this stage is carried out.
+c1     Two extractors take 32-bit fields A and B at byte offsets.
+c2     In the last stage of a tile, the key flops are loaded from A, B and
+       the metadata.
+c3     The ALU combines A with the second operand. In the first stage of a
+       tile the lookup result is an operand, and a table read response is
+       written into the response field.
+c4     The write-back inserts the 32-bit result at a byte offset or writes
+       the metadata word.
+=====  ==================================================================
+
+The last stage of a tile also has the exit register, which decrements the
+table count of a configuration packet and drives ``hdr_out_*``. A header is
+therefore held five cycles in a stage and six in the last stage of a tile,
+which is the limit of six. With two stages per tile a header spends 11 cycles
+in a tile. Configuration packets pass c1 to c4 unchanged.
+
+The microcode store of a stage is eight 64-bit words in flip-flops, without
+reset. Each word sits behind its own clock gate, enabled by a configuration
+write to that word. The word that c0 selects travels with the header, so a
+write and a use of the same word in consecutive slots need no bypass.
+
+Lookup handoff
+~~~~~~~~~~~~~~
+
+The key flop of tile ``i`` is loaded at the end of c2 of its last stage (time
+t0). The header reaches the first stage of tile ``i+1`` at t0+3 and its c3
+step at t0+6. The lookup engine therefore has exactly six register steps from
+the key flop to the result flop of tile ``i+1``:
+
+======  ======================================  ====================
+Edge    Register                                Place
+======  ======================================  ====================
+t0      key flop                                tile ``i``, notch edge
+t0+1    engine key register                     engine
+t0+2    SRAM address capture (hash applied)     SRAM
+t0+3    read-data register                      engine
+t0+4    compare register (both tags)            engine
+t0+5    result register                         notch, east end
+t0+6    result input register                   tile ``i+1``, west edge
+======  ======================================  ====================
+
+That is within the limit of seven cycles from a key leaving one tile to its
+result entering the next. With one stage per tile there is no spare step. With
+two stages per tile the first stage holds a header five cycles, so one step is
+held in reserve: the first stage can take a sixth step before c3 and the
+engine a seventh, which meets the limit exactly. The reserve is for a path that
+the SRAM or the notch wiring cannot close, and it is not used now.
+
+A table write or read uses the slot of the packet that carries it. The SRAM
+writes at the address-capture edge, one cycle before the next slot's address
+is captured, so a lookup or read in the next slot sees the new bucket without
+a bypass. Lookup 7 follows tile 7. The egress holds the header in three
+alignment registers to meet lookup 7's result, merges it, and registers the
+word at the output.
+
+Ingress and egress
+~~~~~~~~~~~~~~~~~~
+
+The ingress is one register next to the west pins. The egress is three
+alignment registers and the output register next to the east pins. Every top
+port is registered with no logic between the pin and the flip-flop.
+
+Reset
+-----
+
+``rst_n`` is asynchronous at the top. It enters a two-flop synchronizer at the
+west end with asynchronous assertion and synchronous release, and is then
+distributed as a registered synchronous reset along the north margin: one
+register at the west end, two registers each covering half the strip, and one
+register for each unit (ingress, egress, and each tile column, which feeds the
+tile and its engine). Each unit registers the reset once more itself. Every
+unit, including the tile's own input flop, is therefore the same number of
+register steps from the synchronizer, and all leave reset on the same edge.
+The resulting edges are given in the interface guide, section Reset.
+
+Reset clears every valid bit, ``key_op`` and ``res_valid``, and with them every
+pending lookup and SRAM access. It does not clear the microcode stores or the
+SRAMs. The data bits of the header registers are not reset, since a valid bit
+qualifies each of them.
+
+Clocking
+--------
+
+There is one clock, ``clk``, at 889 ps in functional mode and 5 ns in scan
+shift. Clock gates are instances of ``ppe_clock_gate``, whose test enable is
+``scan_en``. Every flip-flop with a reset stays on the free-running clock, so
+that reset always acts and an idle cycle never repeats a header.
+
+The top's clock tree balances the registers inside the tiles, not the tiles'
+clock pins, with the engines, SRAMs, ingress and egress. Each tile's internal
+insertion delay at each corner is read from its timing view and added at its
+clock pin. If the tree balanced the tile clock pins instead, every path from
+the top into a tile (the result ports, and the ingress into tile 0) would
+miss hold at the fast corner by the tile's internal insertion delay. Flat
+timing across the hierarchy is the check of this.
+
+The top's I/O delays count from the mean clock arrival at its port registers
+(see Timing budgets). The neighbours must clock their own port registers at
+that arrival. The integration notes give its value at each corner.
+
+Scan
+----
+
+Every flip-flop except the reset synchronizer is a scan flip-flop of the kit,
+swapped in after synthesis and stitched by location after global placement.
+Each tile has eight chains. At the top, chain ``k`` runs through tiles 0 to 7
+in order and then through the top's own flip-flops of that column, ending at
+the east edge. No chain ends on a synchronizer stage.
+
+Floorplan
+---------
+
+The top is a strip 100 um tall, with the ingress at the west edge and the
+egress at the east. Supply enters only at package bumps on a 50 um pitch, in
+rows that alternate VDD and VSS, so two bump rows cross the strip (VDD at 25 um,
+VSS at 75 um). With rows alternating, any whole number of pitches repeats the
+bump pattern, so the tile step is a whole number of pitches and all eight
+instances see the same bumps. The tiles stand in one row at a step of 150 um
+(three pitches), separated by channels of 10 um that hold wiring only. A north
+margin of about 10 um carries the clock, reset and scan-enable spines.
+
+The tile is an L in a 140 x 90 um bounding box. Its north-east corner, 105 x
+40 um, is cut away for the top's lookup SRAM, its halo and its engine. Data
+flows west to east: the first stage fills the full-height entry column and the
+start of the 50 um lower strip, and the last stage fills the lower strip under
+the notch and registers the window at the narrow exit edge. The outline and
+the tile's cell area are derived from trial synthesis in the runs records.
+
+The requirements ask for a tile about twice as long as it is wide. The L is
+1.56:1, because a 2:1 L of the same area needs a 169 um step, which is not a
+whole number of bump pitches, and the neighbouring steps give 140 x 70 um
+(67% utilization, above the 52% start) or 190 x 90 um (38%, which wastes a
+quarter of the strip). The floorplan check reports the aspect ratio beside
+the utilization.
+
+==============  ===============================  =====================================
+Tile pins       Edge                             Reason
+==============  ===============================  =====================================
+``hdr_in_*``    west, lower part                 same heights as the previous exit edge
+``hdr_out_*``   east (the narrow exit end)       next tile's entry
+``key_*``       south edge of the notch          engine below the SRAM
+``res_*``       west, upper part                 previous tile's notch and result flops
+``clk``,        north edge of the entry column   spines in the north margin
+``rst_n``,
+``scan_en``
+``scan_in``     west                             chain order tile 0 to tile 7
+``scan_out``    east
+==============  ===============================  =====================================
+
+The SRAM (84 x 16.72 um) lies with its long side along the strip and its pin
+edge facing south to the engine, in the band between the SRAM and the tile.
+Upright it would need an 88 um tall notch. The engine's result register sits at
+the notch's east end, across the channel from the next tile's result pins.
+
+The tile's notch is a placement blockage and a routing obstruction inside the
+tile. At the top the tile's outline is the L, not its bounding box, so that
+the placer can use the notch. How this is stated to the tools, and how the
+SRAM's pins are reached, was settled by the trials recorded in runs/.
+
+Routing layers: tile signals M1 to M6, top signals M1 to M7, M8 and M9 power
+only.
+
+Power grid
+----------
+
+The grid is designed from the bump array and described in the power grid
+guide, with the bump map and the drop budget. The static
+drop limit of 3% per rail at 1.25 times peak power is shared between the
+levels, because their drops add: 0.5% for the tile and 2.5% for the top, that
+is 0.4% and 2.0% at the workload's own power, since static drop is linear in
+the load current. Each SRAM counts 8 mW.
+
+Timing budgets
+--------------
+
+``clk`` is 889 ps at the slow corner (0.63 V, 100 C) with 5% on-chip
+variation as early and late derates, 27 ps setup and 8 ps hold uncertainty.
+Hold is signed off at the slow and fast corners, and scan shift at 5 ns.
+
+=============  ==========================  ====================================
+Interface      Budget                      Reference
+=============  ==========================  ====================================
+``in_*``       input delay 0 to 400 ps     mean clock arrival at the ingress
+                                           registers
+``out_*``      output delay 0 to 355 ps    mean clock arrival at the egress
+                                           output registers
+tile ports     see the tile constraints    mean clock arrival at the tile's
+                                           port registers
+=============  ==========================  ====================================
+
+Paths between tiles run flop to flop through one 10 um channel, so they have
+the whole cycle for setup and are short for hold. A tile cannot be repaired
+from the top, because the channels hold wiring only. Every header, result and
+scan input of the tile therefore carries a fast-corner hold budget that covers
+the top-level skew and on-chip variation between two tiles, and the tile meets
+it with its own delay cells. The budgets are derived in the tile constraints.
+
+The SLVT share is at most 32% of cells.
+
+Size
+----
+
+The plan estimates 22,000 cells for a tile with two stages and 16,000 for the
+top. A stage holds five header steps of 577 bits and 512 microcode flops, so
+a two-stage tile holds about 8,300 flip-flops. Trial synthesis sets
+``STAGES_PER_TILE``. The counts are recorded in runs/.
+
+Verification
+------------
+
+The reference model (``tb/ppe_model.sv``) was written from this specification
+and the interface guide before the RTL. It processes each header through every
+stage and table before the next one, which is exact because the pipeline never
+stalls or reorders. The self-checking testbench (``tb/ppe_tb.sv``) compares
+every egress header with the model, bit for bit where the bits are defined,
+and checks the exact latency. Its runs are listed in the README.
