@@ -5,9 +5,9 @@ TILE_SDC := constraints/ppe_tile_func.sdc
 
 # outline and targets
 TILE_WIDTH := 140
-TILE_HEIGHT := 90
+TILE_HEIGHT := 89.91
 NOTCH_WIDTH := 105
-NOTCH_HEIGHT := 40
+NOTCH_HEIGHT := 45.6
 TILE_DENSITY := 0.62
 TILE_SCAN_CHAINS := 8
 TILE_START_UTIL_MAX := 52
