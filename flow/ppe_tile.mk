@@ -71,3 +71,13 @@ tile-early: $(TILE)/9_placed.def
 # equivalence of the placed netlist against the RTL, with scan held off
 tile-equiv: $(TILE)/9_placed.v
 	$(call equiv_placed,ppe_tile,$(TILE),$(TILE_RTL),scan_en,scan_out)
+
+# picture of the placed tile for the documents
+KIT_CELL_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+doc/images/ppe_tile_placed.png: $(TILE)/9_placed.def scripts/layout_picture.tcl
+	PICTURE_LEFS="$(KIT_CELL_LEFS)" PICTURE_DEF=$< PICTURE_HIDDEN_LAYERS="M5 M6" \
+	  PICTURE_RESOLUTION=0.1 PICTURE_OUT=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init scripts/layout_picture.tcl > $(TILE)/picture.log 2>&1
+tile-picture: doc/images/ppe_tile_placed.png
