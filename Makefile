@@ -38,7 +38,7 @@ ci-function:
 
 ci-tile: tile-ci tile-equiv tile-early
 
-ci-top: top-synth
+ci-top: top-synth top-platform
 	signoff run signoff/ppe_top.toml --early $(TOP)/1_synth.v --out $(SIGNOFF_OUT)/ci_top_early
 
 .PHONY: help

@@ -39,6 +39,8 @@ tile     M5, M6     straps of the tile's own grid           M6 straps are the ti
 top      M1, M2     follow-pins in the notch and margins    the top's cells
 top      M5         0.12 um, VDD and VSS 0.264 um apart,    SRAM grid, in the abstract's
                     every 6.0 um over each SRAM             pin-free channels, to its M4 stripes
+top      M6         0.288 um, a pair every 2.7 um over      joins the SRAM's M5 straps to M7
+                    each SRAM
 top      M7         0.544 um, VDD and VSS pairs every 1.6   vertical current, joins the tiles'
                     um, over the whole die                  M6 pins (cut pitch 0.34 x 0.08 um)
 top      M8         2.0 um, 1.0 um gaps, a pair every 6 um  spreading along the strip
@@ -46,7 +48,20 @@ top      M9         2.0 um, 1.0 um gaps, a pair every 6 um  bump landing and ver
                                                             (cut pitch 0.114 um to M8)
 =======  =========  ======================================  ===================================
 
-M8 and M9 carry power only. M7 leaves one signal track in each 0.256 um gap,
+M8 and M9 carry power only.
+
+The SRAM's M5 straps lie in the 6 um channels of its abstract, which do not
+line up with the 1.6 um M7 pairs, so about half of them would have no M7
+strap of their own rail above them. The M6 straps across the SRAM cross
+every M5 strap and every M7 strap and join them.
+
+The notch rails lie on rows inside the tile's bounding box, and the router
+draws no rails on such rows while the tile stands there. The grid is
+therefore built in two passes: the rails, straps and SRAM grids with the
+tiles lifted off the die, then the tiles' M6 pins joined to the M7 straps
+already drawn. The keep-outs around each L are one row and one M7 strap
+wider than the L, so that no rail and no via stack lies along the tile's
+edge, where its key and spine pins are. M7 leaves one signal track in each 0.256 um gap,
 which the top needs only in the notches and the margins, because headers pass
 between tiles on M4 and M6 across the channels.
 

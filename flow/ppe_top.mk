@@ -19,9 +19,10 @@ $(PLATFORM_OUT)/fakeram_256x128.lef: $(BUILD)/stamps/top_sram.md5
 
 # The tile's own abstract gets the L when it exists, else the planned one is drawn.
 TILE_ABSTRACT ?= $(wildcard $(BUILD)/ppe_tile/ppe_tile.lef)
-STAMP_top_tile = flow/platform/tile_abstract.py $(TILE_ABSTRACT)
+STAMP_top_tile = flow/platform/tile_abstract.py flow/ppe_tile.mk $(TILE_ABSTRACT)
 $(PLATFORM_OUT)/ppe_tile.lef: $(BUILD)/stamps/top_tile.md5
-	python3 flow/platform/tile_abstract.py $(if $(TILE_ABSTRACT),--from-lef $(TILE_ABSTRACT)) --out $@
+	TILE_WIDTH=$(TILE_WIDTH) TILE_HEIGHT=$(TILE_HEIGHT) NOTCH_WIDTH=$(NOTCH_WIDTH) NOTCH_HEIGHT=$(NOTCH_HEIGHT) \
+	  python3 flow/platform/tile_abstract.py $(if $(TILE_ABSTRACT),--from-lef $(TILE_ABSTRACT)) --out $@
 
 top-platform: $(PLATFORM_OUT)/asap7_tech_overlap.lef $(PLATFORM_OUT)/fakeram_256x128.lef $(PLATFORM_OUT)/ppe_tile.lef
 
@@ -29,14 +30,58 @@ top-platform: $(PLATFORM_OUT)/asap7_tech_overlap.lef $(PLATFORM_OUT)/fakeram_256
 STAMP_top_synth = tools/synth.tcl $(TOP_SDC) $(TOP_RTL)
 $(TOP)/1_synth.v: $(BUILD)/stamps/top_synth.md5
 	@mkdir -p $(TOP)
-	$(SYNTH_RUN) ppe_top $(TOP)/synth $(TOP_SDC) $(TOP_RTL) > $(TOP)/1_synth.log 2>&1 || { tail -20 $(TOP)/1_synth.log; exit 1; }
-	cp $(TOP)/synth/ppe_top.v $@
+	$(SYNTH_RUN) ppe_top $(TOP) $(TOP_SDC) $(TOP_RTL) > $(TOP)/1_synth.log 2>&1 || { tail -20 $(TOP)/1_synth.log; exit 1; }
 	@grep -h FLOW-040 $(TOP)/1_synth.log
 top-synth: $(TOP)/1_synth.v
 
+# floorplan and placement targets
+TOP_WIDTH := 1300
+TOP_HEIGHT := 100
+TOP_TILE_X := 50.016
+TOP_TILE_STEP := 150
+TOP_RAM_HALO := 5
+TOP_DENSITY := 0.6
+TOP_VIEWS_LEF := $(PLATFORM_OUT)/asap7_tech_overlap.lef $(PLATFORM_OUT)/fakeram_256x128.lef $(PLATFORM_OUT)/ppe_tile.lef
+
+TOP_ENV = TOP_RESULTS=$(TOP) TOP_SCRIPTS=flow/top TOP_SDC=$(TOP_SDC) TOP_VIEWS=$(PLATFORM_OUT) \
+  TOP_WIDTH=$(TOP_WIDTH) TOP_HEIGHT=$(TOP_HEIGHT) TOP_TILE_X=$(TOP_TILE_X) TOP_TILE_STEP=$(TOP_TILE_STEP) \
+  TOP_RAM_HALO=$(TOP_RAM_HALO) TOP_DENSITY=$(TOP_DENSITY)
+
+.PHONY: top-floorplan top-place top-early
+
+# Each layout stage reads the previous one and redoes its work only when the
+# content of its scripts, settings, views or input changes.
+define top_stage
+STAMP_top_$(1) = flow/top/load.tcl flow/top/$(2).tcl $(TOP_SDC) flow/ppe_top.mk $(TOP_VIEWS_LEF) $(TOP)/$(3)
+$(BUILD)/stamps/top_$(1).md5: | $(TOP)/$(3) $(TOP_VIEWS_LEF)
+$(TOP)/$(1).odb: $(BUILD)/stamps/top_$(1).md5
+	$(TOP_ENV) TOP_FROM=$(basename $(3)) $(PNR_RUN) flow/top/$(2).tcl > $(TOP)/$(1).log 2>&1 || { tail -20 $(TOP)/$(1).log; exit 1; }
+	@echo "top: $(1) done"
+endef
+
+$(eval $(call top_stage,2_floorplan,floorplan,1_synth.v))
+$(eval $(call top_stage,3_pins,pins,2_floorplan.odb))
+$(eval $(call top_stage,4_taps,taps,3_pins.odb))
+$(eval $(call top_stage,5_grid,grid,4_taps.odb))
+$(eval $(call top_stage,6_placed,place,5_grid.odb))
+
+$(TOP)/6_placed.def: $(TOP)/6_placed.odb
+top-floorplan: $(TOP)/5_grid.odb
+top-place: $(TOP)/6_placed.odb top-outline-check
+
 # Check that no top cell lies inside a tile's L: make top-outline-check TOP_DEF=placed.def
-TOP_DEF ?= $(TOP)/placed.def
-top-outline-check: top-platform
+TOP_DEF ?= $(TOP)/6_placed.def
+top-outline-check: top-platform $(TOP_DEF)
 	OUTLINE_LEFS="$(PLATFORM_OUT)/asap7_tech_overlap.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
 	  $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_OUT)/fakeram_256x128.lef $(PLATFORM_OUT)/ppe_tile.lef" \
 	  OUTLINE_DEF=$(TOP_DEF) openroad -exit -no_init scripts/check_outline.tcl
+
+# early sign-off on the placed layout
+TOP_SIGNOFF ?= signoff/ppe_top.toml
+top-early: $(TOP)/6_placed.def
+	signoff run $(TOP_SIGNOFF) --early $(TOP)/6_placed.def
+
+# bump feed points, committed for the sign-off configuration
+signoff/ppe_top_bumps.toml: $(TOP)/5_grid.odb
+	cp $(TOP)/ppe_top_bumps.toml $@
+top-bumps: signoff/ppe_top_bumps.toml

@@ -1,9 +1,9 @@
-include = "signoff/ppe_top.limits.toml"
+include = ["signoff/ppe_top.limits.toml", "signoff/ppe_top_bumps.toml"]
 design = "designs/ppe_top.json"
 
 [files]
 synth = "build/ppe_top/1_synth.v"
-def = "build/ppe_top/final.def"
+def = "build/ppe_top/6_placed.def"
 gds = "build/ppe_top/final.gds"
 
 [[mode]]
@@ -14,9 +14,27 @@ sdc = ["constraints/ppe_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/ppe_top_shift.sdc"]
 
+# The notch uses the project's own abstract of the SRAM at R0, since the
+# kit's pins cannot be reached at R90. It has no layout view, so the macro
+# is a black box with the kit's Liberty and the project's model.
 [[macro]]
 name = "fakeram_256x128"
+lef = "build/platform/fakeram_256x128.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
 model = ["models/fakeram_256x128.sv"]
+
+# The tile's abstract states its L by OVERLAP shapes.
+[[macro]]
+name = "ppe_tile"
+lef = "build/platform/ppe_tile.lef"
+
+# The technology LEF with the OVERLAP layer enabled, for the tile's L.
+[platform]
+lef = ["build/platform/asap7_tech_overlap.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+
+[[rebuilt]]
+committed = "signoff/ppe_top_bumps.toml"
+built = "build/ppe_top/ppe_top_bumps.toml"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -35,3 +53,48 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "in scan shift the reset synchronizer is off the chains and rst_n is held inactive by the tester"
+
+# scan ports in both modes, and ingress and egress in shift, as the SDC gives them
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.355]
+load_ff = 4.0
+
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+output_ns = [0.0, 0.355]
+load_ff = 4.0
+
+# clock, reset and scan enable from the same neighbours
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"

@@ -2,16 +2,29 @@
 """Tile abstract with its L outline"""
 
 import argparse
+import os
 import re
 from pathlib import Path
 
-# planned outline: bounding box and the notch cut from its north-east corner
-WIDTH = 140.0
-HEIGHT = 90.0
-NOTCH_WIDTH = 105.0
-NOTCH_HEIGHT = 40.0
-LOWER_HEIGHT = HEIGHT - NOTCH_HEIGHT
-ENTRY_WIDTH = WIDTH - NOTCH_WIDTH
+# Outline: bounding box and the notch cut from its north-east corner. The
+# tile's make fragment passes its own figures, so they are set in one place.
+WIDTH = float(os.environ["TILE_WIDTH"])
+HEIGHT = float(os.environ["TILE_HEIGHT"])
+NOTCH_WIDTH = float(os.environ["NOTCH_WIDTH"])
+NOTCH_HEIGHT = float(os.environ["NOTCH_HEIGHT"])
+
+# The tile's floorplan puts the notch corner on a site and a row, so the
+# entry column and the lower strip are snapped down to them here too.
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.27
+
+
+def snap_down(value, step):
+    return round(step * int(value / step + 1e-9), 3)
+
+
+LOWER_HEIGHT = snap_down(HEIGHT - NOTCH_HEIGHT, ROW_HEIGHT)
+ENTRY_WIDTH = snap_down(WIDTH - NOTCH_WIDTH, SITE_WIDTH)
 
 # track grids the pins keep to, relative to the tile's origin
 M4_PITCH = 0.048
@@ -26,9 +39,9 @@ STRAP_OFFSET = 0.513
 STRAP_END = 0.5
 
 
-def l_rects():
+def l_rects(width=WIDTH, height=HEIGHT):
     """The L as two rectangles: the lower strip and the entry column above it."""
-    return [(0.0, 0.0, WIDTH, LOWER_HEIGHT), (0.0, LOWER_HEIGHT, ENTRY_WIDTH, HEIGHT)]
+    return [(0.0, 0.0, width, LOWER_HEIGHT), (0.0, LOWER_HEIGHT, ENTRY_WIDTH, height)]
 
 
 def rect(x1, y1, x2, y2):
@@ -109,19 +122,22 @@ def planned_lef():
     return "\n".join(lines)
 
 
-def obstruction_lines():
+def obstruction_lines(width=WIDTH, height=HEIGHT):
     """OVERLAP gives the L to placement; M1 to M6 are obstructed over the L alone."""
-    lines = ["    LAYER OVERLAP ;"] + [f"      {rect(*box)}" for box in l_rects()]
+    boxes = l_rects(width, height)
+    lines = ["    LAYER OVERLAP ;"] + [f"      {rect(*box)}" for box in boxes]
     for layer in ("M1", "M2", "M3", "M4", "M5", "M6"):
         lines.append(f"    LAYER {layer} ;")
-        lines += [f"      {rect(*box)}" for box in l_rects()]
+        lines += [f"      {rect(*box)}" for box in boxes]
     return lines
 
 
 def outline_lef(text):
-    """A tile's own abstract, with its obstructions replaced by the L's."""
+    """A tile's own abstract, with its obstructions replaced by the L's, sized by its own SIZE."""
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, re.M)
+    width, height = float(size[1]), float(size[2])
     obs = re.search(r"^(\s*)OBS\s*\n.*?^\s*END\s*\n", text, re.M | re.S)
-    block = "  OBS\n" + "\n".join(obstruction_lines()) + "\n  END\n"
+    block = "  OBS\n" + "\n".join(obstruction_lines(width, height)) + "\n  END\n"
     if obs:
         return text[:obs.start()] + block + text[obs.end():]
     end = re.search(r"^END ppe_tile\b", text, re.M)
@@ -137,7 +153,7 @@ def main():
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text(text)
     source = args.from_lef or "the planned outline and pins"
-    print(f"tile_abstract: L of {WIDTH} x {HEIGHT} um less {NOTCH_WIDTH} x {NOTCH_HEIGHT} um, from {source}, written to {args.out}")
+    print(f"tile_abstract: L with the notch corner at ({ENTRY_WIDTH}, {LOWER_HEIGHT}) um, from {source}, written to {args.out}")
 
 
 if __name__ == "__main__":
