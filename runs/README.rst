@@ -1,0 +1,82 @@
+Runs
+====
+
+Each run that decided something has a record in this folder, named by date,
+level and subject. The table gives the figures of each. A dash means that the
+stage was not reached or the figure does not apply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 2026-12-20-top-sram-access
+     - scratch trial
+     - detailed route of one notch
+     - \-
+     - \-
+     - \-
+     - 0
+     - 602 kit view R90, 0 own abstract
+     - \-
+   * - 2026-12-20-top-tile-outline
+     - scratch trial
+     - detailed placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 2026-12-20-top-grid
+     - scratch trial
+     - grid and static drop
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 2026-12-20-tile-trial-synthesis
+     - 9ebb677
+     - synthesis
+     - +16 (estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 3,451
+   * - 2026-12-20-tile-placement
+     - 9ebb677
+     - global placement, legalized
+     - +103.9
+     - 0
+     - not run
+     - 0.0998 (placer)
+     - \-
+     - 4,280 (51.0%)
+   * - 2026-12-20-tile-checks
+     - 9ebb677
+     - checks on bad inputs
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 2026-12-20-tile-outline
+     - see record
+     - global placement, legalized
+     - +90.5
+     - 0
+     - not run
+     - \-
+     - \-
+     - 4,280 (54.9%)
