@@ -53,3 +53,11 @@ tools-check:
 	  command -v $$tool >/dev/null || { echo "tools-check: $$tool is not installed"; exit 1; }; \
 	done
 	@echo "tools-check: every tool is installed"
+
+# simulation: $(SIM_RUN) TOP FILES
+SIM_RUN = poppy sim --threads 1 --seed 1 --top
+export SIM_RUN
+
+# The router's own options to the tree builder: a bound on skew, the tree's
+# own and a reserve for routing, and on the clock slew at the registers (ps).
+ROUTER_CTS_ARGS = -max_skew 30 -max_sink_slew 80
