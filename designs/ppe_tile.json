@@ -40,7 +40,8 @@
     "instance": "dut.g_column[0].u_tile",
     "plusargs": [
       "+test=workload"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/ppe_model.sv",

@@ -50,7 +50,8 @@
       "+test=random +seed=2",
       "+test=readback",
       "+test=workload"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/ppe_model.sv",

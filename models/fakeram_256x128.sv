@@ -11,12 +11,15 @@ module fakeram_256x128 (
 
   logic [127:0] memory [256];
 
-  // read the old bucket, then replace it on a write
+  // Spoil the whole array only for a write that may land anywhere. A read at
+  // an unknown address spoils only the read data.
   always_ff @(posedge clk) begin
-    if (ce_in === 1'b1 && ^{we_in, addr_in} === 1'bx) begin
+    if (ce_in === 1'b1 && (we_in === 1'bx || (we_in === 1'b1 && ^addr_in === 1'bx))) begin
       for (int b = 0; b < 256; b++) begin
         memory[b] <= 'x;
       end
+      rd_out <= 'x;
+    end else if (ce_in === 1'b1 && ^addr_in === 1'bx) begin
       rd_out <= 'x;
     end else if (ce_in === 1'b1) begin
       rd_out <= memory[addr_in];
