@@ -184,8 +184,8 @@ that has passed zero never returns to it. A packet with a stage count of 16 to
 other than the decrements. The count that the target bit does not select is
 ignored, whatever its value.
 
-At egress a configuration packet has its stage count decreased by 16 and its
-table count by 8 (modulo the field size). Its window is unchanged except for
+At egress a configuration packet has its stage count decreased by 8S (16) and
+its table count by 8 (modulo the field size). Its window is unchanged except for
 the response field of a read. Configuration packets never execute microcode,
 and the egress merge does not touch them.
 
@@ -201,7 +201,11 @@ Table read              The response field becomes entry ``M[26]`` of bucket
 ======================  ===============================================================
 
 A read whose address matches nothing leaves the response field as the packet
-carried it. Every read response travels in its own packet, so responses leave
+carried it. A read of a microcode word or bucket that was never written
+returns an undefined value. The fields that the target bit does not select
+(the word index of a table packet, the bucket and entry of a microcode
+packet) are ignored. A lookup never changes a table, even when its key is
+undefined because it came from unwritten microcode. Every read response travels in its own packet, so responses leave
 egress in the order in which the reads entered.
 
 Requests that meet
@@ -249,14 +253,18 @@ each.
 
 - Assertion: ``rst_n`` may fall at any time. Reset takes effect at every unit
   on the fifth rising edge after ``rst_n`` falls. Up to that edge the pipeline
-  runs normally, and headers leave egress as usual. At that edge every header
+  runs normally: headers leave egress as usual, and headers offered on the
+  four edges before it are accepted and then discarded with the rest (a
+  configuration write among them may or may not have been applied). At that edge every header
   in flight is discarded, ``out_valid`` falls, and no lookup or table access
   is pending.
 - While in reset, ``out_valid`` is low and ``in_valid`` is ignored.
 - Release: count as edge 0 the first rising edge at which the synchronizer
   samples ``rst_n`` high. A header offered with ``in_valid`` high at edge 6 or
   later is accepted. One offered at edge 5 or earlier is ignored.
-- Hold ``rst_n`` low for at least eight cycles.
+- Hold ``rst_n`` low for at least eight cycles. The edge counts above assume
+  that ``rst_n`` changes at least a setup time away from a rising edge; a
+  change inside that window may be seen one edge later.
 - Reset does not clear the microcode stores or the lookup tables. After power-up,
   their contents are undefined until written. A configuration packet that is in
   flight when reset takes effect may or may not have been applied.
