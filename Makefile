@@ -32,7 +32,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 ci: ci-function ci-tile ci-top
 	@echo "ci: all passed"
 
-ci-function:
+ci-function: xprop
 	signoff run signoff/ppe_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_top_function
 	signoff run signoff/ppe_tile.toml --only lock,design --out $(SIGNOFF_OUT)/ci_tile_design
 
@@ -40,6 +40,10 @@ ci-tile: tile-ci tile-equiv tile-early
 
 ci-top: top-synth top-platform
 	signoff run signoff/ppe_top.toml --early $(TOP)/1_synth.v --out $(SIGNOFF_OUT)/ci_top_early
+
+.PHONY: xprop
+xprop:
+	tests/xprop/run.sh
 
 .PHONY: help
 help:

@@ -27,7 +27,7 @@ has been run on the design as it stands.
        free-running clock with a reset; only data bits gated.
      - Bench run ``gaps`` (traffic 1,0,0,0,1, two headers out); ``reset_traffic``
        (reset with ``in_valid`` 0 after traffic); the four-state run.
-     - open
+     - passes (bench, four-state run); gatesim open
    * - R2
      - Microcode executes on configuration packets: unwritten microcode turns
        the kind and ``key_op`` to X, and a program can rewrite a packet's kind.
@@ -38,7 +38,7 @@ has been run on the design as it stands.
      - Four-state run from X writing and reading stage 0 word 0, the last
        stage's word 7 and a bucket of table 7; configuration writes among the
        workload's traffic.
-     - open
+     - passes (four-state run, workload)
    * - R3
      - The SRAM turned to R90 has its M4 pins under its own M4 obstruction, on
        a horizontal edge.
@@ -46,7 +46,7 @@ has been run on the design as it stands.
      - A route trial of one notch decides; the fallback is the project's own
        abstract of the same memory at R0 with pins on M5.
      - Notch route trial in runs/.
-     - open
+     - done: kit view 602 markers, own abstract 0 (runs)
    * - R4
      - Eight tiles from one netlist cannot decode an absolute stage or table
        number.
@@ -55,7 +55,7 @@ has been run on the design as it stands.
      - Bench run ``config_all``: every word of every stage and one bucket per
        table written with distinct values and read back; lookups hit only in
        their own table.
-     - open
+     - passes (bench)
    * - R5
      - A 128-bit bucket read does not fit ``res_data``, and a table 7 read
        could only land in the metadata.
@@ -65,7 +65,7 @@ has been run on the design as it stands.
      - Bench run ``readback``: entries differing in every bit from tables 0, 6
        and 7, and microcode words with every pattern in the kind and profile
        positions.
-     - open
+     - passes (bench)
    * - R6
      - The kit's technology LEF cannot state the tile's L outline, so the top
        cannot place the engine in the notch.
@@ -74,7 +74,7 @@ has been run on the design as it stands.
        overlap is a tool limit, with the project's outline check standing in.
      - Top trial through detailed placement, check_placement and the early
        sign-off run; the outline check seen to fail once.
-     - open
+     - done: trial and outline check (runs)
    * - R7
      - The top tree balanced to the tile clock pins misses hold on every
        top-to-tile path at the fast corner by the tile's insertion delay.
@@ -90,14 +90,14 @@ has been run on the design as it stands.
        over the tiles; bumps fed over their pads.
      - Top grid trial with the tile's trial-synthesis power and 8 mW per SRAM,
        then the sign-off drop check.
-     - open
+     - trial 1.02% VDD, 0.62% VSS (runs); sign-off ir open
    * - R9
      - The plan said the engine could never take another step; with two
        stages per tile one step is spare.
      - low
      - Stated as a reserve in the specification.
      - Bench checks the exact latency; RTL assertions on the engine latency.
-     - open
+     - passes (bench)
    * - R10
      - The header accepted in the first cycle after reset reaches tile 0 while
        its valid is still held clear, and is lost.
@@ -105,13 +105,13 @@ has been run on the design as it stands.
      - Equal reset depth to every unit and a stated first accepted edge.
      - Bench runs ``reset_idle`` and ``reset_traffic``: a header at the first
        accepted edge and one edge earlier.
-     - open
+     - passes (bench)
    * - R11
      - The tile is 1.56:1, not about 2:1.
      - low
      - The specification derives the outline from the bump pitch.
      - The floorplan check prints the aspect ratio beside utilization.
-     - open
+     - passes: 1.56:1 at 51.9% (runs)
    * - S1
      - Tile-to-tile hold has no budget, and the channels allow no repair at
        the top.
@@ -119,7 +119,7 @@ has been run on the design as it stands.
      - A fast-corner hold budget on every tile header, result and scan input,
        met by delay cells inside the tile.
      - Tile constraints; flat timing at FF.
-     - open
+     - budget in the constraints; flat timing open
    * - S2
      - The top's I/O delays have no stated clock reference, while the egress
        is over a millimetre from the clock pin.
@@ -136,7 +136,7 @@ has been run on the design as it stands.
        wins a double match.
      - Bench run ``hazards``: key 0 against the empty tag and against zeros;
        a double match.
-     - open
+     - passes (bench)
    * - S4
      - A microcode write with table count 0 also overwrites a bucket of table
        0, since packets had no target type.
@@ -144,4 +144,4 @@ has been run on the design as it stands.
      - A target bit selects microcode or table, and the other count is
        ignored.
      - Bench run ``hazards``: each type with the unused count at zero.
-     - open
+     - passes (bench)

@@ -175,10 +175,10 @@ instances see the same bumps. The tiles stand in one row at a step of 150 um
 (three pitches), separated by channels of 10 um that hold wiring only. A north
 margin of about 10 um carries the clock, reset and scan-enable spines.
 
-The tile is an L in a 140 x 90 um bounding box. Its north-east corner, 105 x
-40 um, is cut away for the top's lookup SRAM, its halo and its engine. Data
+The tile is an L in a 140 x 89.91 um bounding box. Its north-east corner, 105
+x 45.63 um, is cut away for the top's lookup SRAM, its halo and its engine. Data
 flows west to east: the first stage fills the full-height entry column and the
-start of the 50 um lower strip, and the last stage fills the lower strip under
+start of the 44.28 um lower strip, and the last stage fills the lower strip under
 the notch and registers the window at the narrow exit edge. The outline and
 the tile's cell area are derived from trial synthesis in the runs records.
 
@@ -245,11 +245,30 @@ tile ports     see the tile constraints    mean clock arrival at the tile's
 =============  ==========================  ====================================
 
 Paths between tiles run flop to flop through one 10 um channel, so they have
-the whole cycle for setup and are short for hold. A tile cannot be repaired
-from the top, because the channels hold wiring only. Every header, result and
-scan input of the tile therefore carries a fast-corner hold budget that covers
-the top-level skew and on-chip variation between two tiles, and the tile meets
-it with its own delay cells. The budgets are derived in the tile constraints.
+the whole cycle for setup and are short for hold. The tile's budgets split
+that cycle: each side keeps 350 ps inside the tile (clock-to-output or setup,
+the port buffer, the wire to the edge and any hold delay cells, with the
+tile's own uncertainty and derates), so each port's external delay is 889 -
+350 = 539 ps. That leaves 189 ps between the two tiles for the channel wire,
+the skew between their trees and the variation on the top's clock branches.
+
+A tile cannot be repaired from the top, because the channels hold wiring
+only. Every input of the tile therefore carries a fast-corner hold budget: its
+minimum input delay is -40 ps, which covers about 25 ps of skew between
+neighbouring tiles plus 5% variation on the top's branches, and the tile meets
+it with its own delay cells. Outputs have a minimum output delay of 0.
+
+=====================  ===========  ===========  ===========
+Tile port              Max delay    Min delay    Mode
+=====================  ===========  ===========  ===========
+every input            539 ps       -40 ps       ``func``
+every output           539 ps       0            ``func``
+every input            4,650 ps     -40 ps       ``shift``
+every output           4,650 ps     0            ``shift``
+=====================  ===========  ===========  ===========
+
+Every budget counts from the mean clock arrival at the tile's port registers,
+which is what the top balances to.
 
 The SLVT share is at most 32% of cells.
 
@@ -258,8 +277,21 @@ Size
 
 The plan estimates 22,000 cells for a tile with two stages and 16,000 for the
 top. A stage holds five header steps of 577 bits and 512 microcode flops, so
-a two-stage tile holds about 8,300 flip-flops. Trial synthesis sets
-``STAGES_PER_TILE``. The counts are recorded in runs/.
+a two-stage tile holds about 8,300 flip-flops. Trial synthesis at the slow
+corner gave 21,458 cells and 8,170 flip-flops with two stages per tile and
+11,585 cells with one, so ``STAGES_PER_TILE`` is 2, the nearer to 22,000.
+
+The top synthesizes to about 14,700 cells with the tiles and SRAMs as macros.
+It is below the estimate of 16,000 because the engines are lean (about 1,100
+cells each: the key, read-data, compare and result registers and the hash)
+and the SRAM input hold buffers, estimated at 2,000 to 3,000 cells, come only
+with the clock tree. The counts and their runs are in runs/.
+
+The tile's outline follows from the synthesized area with scan flip-flops,
+4,047 um2. At the 52% starting utilization that needs an L of 7,782 um2. The
+width is 140 um (the 150 um step less the 10 um channel) and the height 333
+rows of 0.27 um (89.91 um), so the notch is 105 x 45.63 um and the lower
+strip 44.28 um tall, which gives 51.9%.
 
 Verification
 ------------
