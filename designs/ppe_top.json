@@ -56,7 +56,8 @@
   "spec": "doc/specification.rst",
   "model": "tb/ppe_model.sv",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "ppe_tile"
   ],
   "platform": "asap7",
   "flow": {

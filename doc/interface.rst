@@ -101,8 +101,10 @@ the window. Fields A and B are extracted from the window as the packet arrives
 at the stage.
 
 The lookup result operand is ``{hit, 11'b0, result[19:0]}`` of the lookup that
-precedes the tile, as delivered on ``res_*``. It is zero in tile 0, in the
-second stage of a tile, and whenever ``res_valid`` was low for the packet.
+precedes the tile, as delivered on ``res_*``. It is zero in tile 0, in every
+stage of a tile but the first, and whenever ``res_valid`` was low for the
+packet. A lookup that reads a bucket that was never written returns an
+undefined hit and result.
 
 =====  ======  ==========================================================
 Code   Name    Result R (A is field A, X the second operand)
@@ -262,7 +264,8 @@ each.
 - Release: count as edge 0 the first rising edge at which the synchronizer
   samples ``rst_n`` high. A header offered with ``in_valid`` high at edge 6 or
   later is accepted. One offered at edge 5 or earlier is ignored.
-- Hold ``rst_n`` low for at least eight cycles. The edge counts above assume
+- Hold ``rst_n`` low for at least eight cycles. A shorter pulse leaves the
+  state of the pipeline undefined. The edge counts above assume
   that ``rst_n`` changes at least a setup time away from a rising edge; a
   change inside that window may be seen one edge later.
 - Reset does not clear the microcode stores or the lookup tables. After power-up,

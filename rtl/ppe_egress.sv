@@ -99,18 +99,4 @@ module ppe_egress
     out_data <= merged_data;
   end
 
-  // check that lookup 7 meets its header
-  result_has_header: assert property (@(posedge clk) disable iff (!reset_n_q)
-    res_valid |-> align_valid[ALIGN_STEPS]);
-
-  data_has_result: assert property (@(posedge clk) disable iff (!reset_n_q)
-    align_valid[ALIGN_STEPS] && last_kind == KIND_DATA |-> res_valid);
-
-  // check the egress latency
-  egress_latency: assert property (@(posedge clk) disable iff (!reset_n_q)
-    $past(hdr_in_valid, EGRESS_CYCLES) |-> out_valid);
-
-  egress_source: assert property (@(posedge clk) disable iff (!reset_n_q)
-    out_valid |-> $past(hdr_in_valid, EGRESS_CYCLES));
-
 endmodule

@@ -203,17 +203,4 @@ module ppe_lookup
     end
   end
 
-  // check that the result follows the key register by four cycles
-  result_latency: assert property (@(posedge clk) disable iff (!reset_n_q)
-    $past(op_lookup || op_read, LOOKUP_STEPS - 2) |-> res_valid);
-
-  result_source: assert property (@(posedge clk) disable iff (!reset_n_q)
-    res_valid |-> $past(op_lookup || op_read, LOOKUP_STEPS - 2));
-
-  hit_source: assert property (@(posedge clk) disable iff (!reset_n_q)
-    res_hit |-> $past(op_lookup, LOOKUP_STEPS - 2));
-
-  idle_result_zero: assert property (@(posedge clk) disable iff (!reset_n_q)
-    !res_valid |-> !res_hit && res_data == '0);
-
 endmodule

@@ -67,6 +67,10 @@ module ppe_tb;
   int lookups_hit;
   int lookups_known;
 
+  // program shape of the run
+  int key_slot[TILES];
+  int operation_turn[STAGES];
+
   // egress figures of the sustained run
   bit measuring;
   int measured;
@@ -299,35 +303,107 @@ module ppe_tb;
     return (8 * tile) % 64;
   endfunction
 
-  function automatic bit overlaps_key(int offset, int tile);
-    for (int k = 0; k < 4; k++) begin
-      int byte_index;
-      byte_index = (offset + k) % 64;
-      if (byte_index >= key_offset(tile) && byte_index < key_offset(tile) + 4) return 1;
-    end
-    return 0;
+  // Profiles 1 and 5 run unconstrained words in every stage. The others carry
+  // each tile's key in its slot, so that their lookups read known buckets.
+  function automatic bit free_profile(int profile);
+    return profile % 4 == 1;
   endfunction
 
-  // Build a word whose last-stage keys stay below KEY_SPACE, so lookups read known buckets.
-  function automatic instr_t keyed_word(int stage, bit busy, int profile_limit);
+  function automatic bit overlaps_key(int offset, int tile);
+    int distance;
+    distance = (offset - key_slot[tile] + 64) % 64;
+    return distance < 4 || distance > 60;
+  endfunction
+
+  // Pick an offset, favouring the last bytes of the window where fields wrap.
+  function automatic int random_offset();
+    return (below(4) == 0) ? 56 + below(8) : below(64);
+  endfunction
+
+  // Step through every operation code of a stage in turn, from a random start.
+  function automatic logic [3:0] next_operation(int stage);
+    logic [3:0] operation;
+    operation = 4'(operation_turn[stage]);
+    operation_turn[stage] = (operation_turn[stage] + 1) % 16;
+    return operation;
+  endfunction
+
+  // Keep the profile in its own group, apart from an occasional switch.
+  function automatic int next_profile(int profile, int profile_limit);
+    int choice;
+    if (below(8) == 0) return below(profile_limit);
+    do choice = below(profile_limit); while (free_profile(choice) != free_profile(profile));
+    return choice;
+  endfunction
+
+  // Build a word that writes a key below KEY_SPACE at offset_d, whatever field A holds.
+  function automatic instr_t key_word(int offset_a, int offset_b, int offset_d, int next, bit keep_step);
+    logic [3:0] operation;
+    logic [1:0] operand;
+    logic [31:0] immediate;
+    operand = OPERAND_IMMEDIATE;
+    immediate = random32();
+    case (keep_step ? 0 : 1 + below(6))
+      0: begin
+        operation = ALU_XOR;
+        immediate = 32'(below(KEY_SPACE));
+      end
+      1, 2: begin
+        operation = ALU_AND;
+        immediate[31:4] = '0;
+      end
+      3: begin
+        operation = ALU_MIN;
+        immediate = 32'(below(KEY_SPACE));
+      end
+      4: begin
+        operation = ALU_SHR;
+        immediate[4:0] = 5'(28 + below(4));
+      end
+      5: begin
+        operation = ALU_MOVE;
+        immediate = 32'(below(KEY_SPACE));
+      end
+      default: begin
+        operation = (below(2) == 0) ? ALU_EQ : ALU_LT;
+        operand = 2'(below(4));
+      end
+    endcase
+    return make_instruction(operation, operand, WRITEBACK_FIELD, offset_a, offset_b, offset_d, next, immediate,
+                            3'(below(8)));
+  endfunction
+
+  // Build a word for one profile. Words of the keyed profiles read the key
+  // from the tile's slot in the last stage, and the next slot is written by
+  // the last stage before it (by stage 0 for tile 0) and avoided in between.
+  function automatic instr_t keyed_word(int stage, int profile, bit busy, int profile_limit);
     int tile;
+    int offset_b;
     int offset_d;
     logic [1:0] writeback;
     logic [1:0] operand;
     tile = stage / STAGES_PER_TILE;
+    writeback = busy ? 2'(1 + below(2)) : 2'(below(4));
+    if (free_profile(profile)) begin
+      return make_instruction(next_operation(stage), 2'(below(4)), writeback, random_offset(), random_offset(),
+                              random_offset(), next_profile(profile, profile_limit), random32(), 3'(below(8)));
+    end
     if (stage % STAGES_PER_TILE == STAGES_PER_TILE - 1) begin
-      return make_instruction(ALU_XOR, OPERAND_IMMEDIATE, WRITEBACK_FIELD, key_offset(tile), key_offset(tile) + 1,
-                              key_offset(tile + 1), below(profile_limit), 32'(below(KEY_SPACE)), 3'(below(8)));
+      offset_b = (key_slot[tile] + 1 + below(2)) % 64;
+      if (tile == TILES - 1) begin
+        return make_instruction(next_operation(stage), 2'(below(4)), writeback, key_slot[tile], offset_b,
+                                random_offset(), next_profile(profile, profile_limit), random32(), 3'(below(8)));
+      end
+      return key_word(key_slot[tile], offset_b, key_slot[tile + 1], next_profile(profile, profile_limit),
+                      below(2) == 0);
     end
     if (stage == 0) begin
-      return make_instruction(ALU_AND, OPERAND_IMMEDIATE, WRITEBACK_FIELD, below(64), below(64), key_offset(0),
-                              below(profile_limit), 32'(KEY_SPACE - 1), 3'(below(8)));
+      return key_word(random_offset(), random_offset(), key_slot[0], next_profile(profile, profile_limit), 1'b0);
     end
-    do offset_d = below(64); while (overlaps_key(offset_d, tile));
-    writeback = busy ? 2'(1 + below(2)) : 2'(below(4));
+    do offset_d = random_offset(); while (overlaps_key(offset_d, tile));
     operand = (below(2) == 0) ? OPERAND_LOOKUP : 2'(below(4));
-    return make_instruction(4'(below(16)), operand, writeback, below(64), below(64), offset_d, below(profile_limit),
-                            random32(), 3'(below(8)));
+    return make_instruction(next_operation(stage), operand, writeback, random_offset(), random_offset(), offset_d,
+                            next_profile(profile, profile_limit), random32(), 3'(below(8)));
   endfunction
 
   // Build the observing profile: each first stage copies the lookup operand to byte 8t+4.
@@ -375,14 +451,39 @@ module ppe_tb;
   task automatic program_microcode(bit busy, int profile_limit, int skip_percent = 0);
     for (int s = 0; s < STAGES; s++) begin
       for (int p = 0; p < WORDS_PER_STAGE; p++) begin
-        if (below(100) >= skip_percent) send(microcode_write(s, p, keyed_word(s, busy, profile_limit)));
+        if (below(100) >= skip_percent) send(microcode_write(s, p, keyed_word(s, p, busy, profile_limit)));
       end
+    end
+  endtask
+
+  // Rewrite the free profiles' words so that every stage steps on to further operations.
+  task automatic refresh_free_words(bit busy, int profile_limit);
+    for (int s = 0; s < STAGES; s++) begin
+      for (int p = 0; p < profile_limit; p++) begin
+        if (free_profile(p)) send(microcode_write(s, p, keyed_word(s, p, busy, profile_limit)));
+      end
+    end
+  endtask
+
+  // Step the write-back offset of every stage through the whole window in a
+  // free profile, with fresh operations and extract offsets on each step.
+  task automatic sweep_offsets(int profile);
+    int base[STAGES];
+    for (int s = 0; s < STAGES; s++) base[s] = below(64);
+    $display("[%0d] write-back offsets swept in profile %0d", edge_count, profile);
+    for (int step = 0; step < 64; step++) begin
+      for (int s = 0; s < STAGES; s++) begin
+        send(microcode_write(s, profile, make_instruction(next_operation(s), 2'(below(4)), WRITEBACK_FIELD,
+                                                          random_offset(), random_offset(), (base[s] + step) % 64,
+                                                          profile, random32(), 3'(below(8)))));
+      end
+      for (int k = 0; k < 4; k++) send(data_header(profile));
     end
   endtask
 
   task automatic program_tables(int skip_percent = 0);
     for (int t = 0; t < TILES; t++) begin
-      for (int b = 0; b < KEY_SPACE; b++) begin
+      for (int b = 0; b < BUCKETS; b++) begin
         if (below(100) >= skip_percent) send(table_write(t, b, keyed_bucket(b)));
       end
     end
@@ -398,11 +499,11 @@ module ppe_tb;
   task automatic repair(bit busy, int profile_limit);
     for (int s = 0; s < STAGES; s++) begin
       for (int p = 0; p < WORDS_PER_STAGE; p++) begin
-        if (!model.microcode_known[s][p]) send(microcode_write(s, p, keyed_word(s, busy, profile_limit)));
+        if (!model.microcode_known[s][p]) send(microcode_write(s, p, keyed_word(s, p, busy, profile_limit)));
       end
     end
     for (int t = 0; t < TILES; t++) begin
-      for (int b = 0; b < KEY_SPACE; b++) begin
+      for (int b = 0; b < BUCKETS; b++) begin
         if (!model.bucket_known[t][b]) send(table_write(t, b, keyed_bucket(b)));
       end
     end
@@ -423,7 +524,7 @@ module ppe_tb;
     if (choice < 70) return data_header(below(profile_limit));
     if (choice < 80) begin
       if (keep_state && stage < STAGES) return microcode_write(stage, word_index, model.microcode[stage][word_index]);
-      return microcode_write(stage, word_index, keyed_word(stage % STAGES, 0, profile_limit));
+      return microcode_write(stage, word_index, keyed_word(stage % STAGES, word_index, 0, profile_limit));
     end
     if (choice < 86) begin
       if (keep_state && table_index < TILES) return table_write(table_index, bucket, model.buckets[table_index][bucket]);
@@ -450,6 +551,7 @@ module ppe_tb;
     program_microcode(0, 8);
     program_tables();
     $display("[%0d] program sent", edge_count);
+    sweep_offsets(5);
     for (int k = 0; k < 40; k++) send(data_header(below(8)));
     send(microcode_read(3, 5));
     send(table_read(2, 7, 1));
@@ -611,6 +713,7 @@ module ppe_tb;
     int start_count;
     program_microcode(0, 8);
     program_tables();
+    sweep_offsets(1);
     drain();
     start_count = delivered;
     $display("[%0d] traffic 1,0,0,0,1", edge_count);
@@ -730,6 +833,7 @@ module ppe_tb;
   // workload: sustained back-to-back traffic under a busy program
   task automatic run_workload();
     int cycles;
+    int offered;
     real rate;
     cycles = 3000;
     program_microcode(1, 8);
@@ -739,10 +843,16 @@ module ppe_tb;
     lookups_known = 0;
     $display("[%0d] %0d back-to-back headers", edge_count, cycles);
     measuring = 1;
-    for (int k = 0; k < cycles; k++) begin
+    offered = 0;
+    while (offered < cycles) begin
+      if (offered % 250 == 249 && offered + 2 * STAGES < cycles) begin
+        $display("[%0d] %0d headers offered, free profiles rewritten", edge_count, offered);
+        refresh_free_words(1, 8);
+        offered += 2 * STAGES;
+      end
       if (below(32) == 0) send(random_header(8, 1));
       else send(data_header(below(8)));
-      if (k % 1000 == 999) $display("[%0d] %0d headers offered", edge_count, k + 1);
+      offered++;
     end
     drain();
     measuring = 0;
@@ -771,6 +881,8 @@ module ppe_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h1000_0000_01b3);
+    for (int t = 0; t < TILES; t++) key_slot[t] = below(64);
+    for (int s = 0; s < STAGES; s++) operation_turn[s] = below(16);
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.889;
     $display("[0] test %s seed %0d period %0.3f ns latency %0d", test_name, seed, period_ns, LATENCY);
     power_up();
