@@ -96,7 +96,8 @@ has been run on the design as it stands.
        stages per tile one step is spare.
      - low
      - Stated as a reserve in the specification.
-     - Bench checks the exact latency; RTL assertions on the engine latency.
+     - Bench checks the exact end-to-end latency; the latency check measures
+       each stage and each lookup.
      - passes (bench)
    * - R10
      - The header accepted in the first cycle after reset reaches tile 0 while
