@@ -160,8 +160,12 @@ Scan
 Every flip-flop except the reset synchronizer is a scan flip-flop of the kit,
 swapped in after synthesis and stitched by location after global placement.
 Each tile has eight chains. At the top, chain ``k`` runs through tiles 0 to 7
-in order and then through the top's own flip-flops of that column, ending at
-the east edge. No chain ends on a synchronizer stage.
+in order and then through the top's own flip-flops: engine ``k`` and column
+``k``'s reset register, then a share of the egress, ending at the east edge.
+Chain 0 also carries the ingress and the west end's reset registers. Every
+chain ends in the egress, since ``scan_out`` leaves at the east edge. No chain
+ends on a synchronizer stage, and the two synchronizer flip-flops are on no
+chain.
 
 Floorplan
 ---------

@@ -40,12 +40,17 @@ TOP_HEIGHT := 100
 TOP_TILE_X := 50.016
 TOP_TILE_STEP := 150
 TOP_RAM_HALO := 5
+TOP_RAM_HALO_NORTH := 1
 TOP_DENSITY := 0.6
+TOP_SCAN_CHAINS := 8
+TOP_TREE_LOADS := 16
+TOP_SLVT_MAX := 32
 TOP_VIEWS_LEF := $(PLATFORM_OUT)/asap7_tech_overlap.lef $(PLATFORM_OUT)/fakeram_256x128.lef $(PLATFORM_OUT)/ppe_tile.lef
 
 TOP_ENV = TOP_RESULTS=$(TOP) TOP_SCRIPTS=flow/top TOP_SDC=$(TOP_SDC) TOP_VIEWS=$(PLATFORM_OUT) \
   TOP_WIDTH=$(TOP_WIDTH) TOP_HEIGHT=$(TOP_HEIGHT) TOP_TILE_X=$(TOP_TILE_X) TOP_TILE_STEP=$(TOP_TILE_STEP) \
-  TOP_RAM_HALO=$(TOP_RAM_HALO) TOP_DENSITY=$(TOP_DENSITY)
+  TOP_RAM_HALO=$(TOP_RAM_HALO) TOP_RAM_HALO_NORTH=$(TOP_RAM_HALO_NORTH) TOP_DENSITY=$(TOP_DENSITY) \
+  TOP_SCAN_CHAINS=$(TOP_SCAN_CHAINS) TOP_TREE_LOADS=$(TOP_TREE_LOADS)
 
 .PHONY: top-floorplan top-place top-early
 
@@ -60,17 +65,25 @@ $(TOP)/$(1).odb: $(BUILD)/stamps/top_$(1).md5
 endef
 
 $(eval $(call top_stage,2_floorplan,floorplan,1_synth.v))
-$(eval $(call top_stage,3_pins,pins,2_floorplan.odb))
-$(eval $(call top_stage,4_taps,taps,3_pins.odb))
-$(eval $(call top_stage,5_grid,grid,4_taps.odb))
-$(eval $(call top_stage,6_placed,place,5_grid.odb))
+$(eval $(call top_stage,3_scan,scan_swap,2_floorplan.odb))
+$(eval $(call top_stage,4_pins,pins,3_scan.odb))
+$(eval $(call top_stage,5_taps,taps,4_pins.odb))
+$(eval $(call top_stage,6_grid,grid,5_taps.odb))
+$(eval $(call top_stage,7_place,place,6_grid.odb))
+$(eval $(call top_stage,8_stitch,stitch,7_place.odb))
+$(eval $(call top_stage,9_placed,timing,8_stitch.odb))
 
-$(TOP)/6_placed.def: $(TOP)/6_placed.odb
-top-floorplan: $(TOP)/5_grid.odb
-top-place: $(TOP)/6_placed.odb top-outline-check
+$(TOP)/9_placed.def $(TOP)/9_placed.v: $(TOP)/9_placed.odb
+top-floorplan: $(TOP)/6_grid.odb
+top-place: $(TOP)/9_placed.odb top-outline-check top-slvt
+
+# SLVT share of the placed cells
+.PHONY: top-slvt
+top-slvt: $(TOP)/9_placed.def
+	python3 scripts/slvt_share.py --def $(TOP)/9_placed.def --max $(TOP_SLVT_MAX)
 
 # Check that no top cell lies inside a tile's L: make top-outline-check TOP_DEF=placed.def
-TOP_DEF ?= $(TOP)/6_placed.def
+TOP_DEF ?= $(TOP)/9_placed.def
 top-outline-check: top-platform $(TOP_DEF)
 	OUTLINE_LEFS="$(PLATFORM_OUT)/asap7_tech_overlap.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
 	  $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_OUT)/fakeram_256x128.lef $(PLATFORM_OUT)/ppe_tile.lef" \
@@ -78,10 +91,10 @@ top-outline-check: top-platform $(TOP_DEF)
 
 # early sign-off on the placed layout
 TOP_SIGNOFF ?= signoff/ppe_top.toml
-top-early: $(TOP)/6_placed.def
-	signoff run $(TOP_SIGNOFF) --early $(TOP)/6_placed.def
+top-early: $(TOP)/9_placed.def
+	signoff run $(TOP_SIGNOFF) --early $(TOP)/9_placed.def
 
 # bump feed points, committed for the sign-off configuration
-signoff/ppe_top_bumps.toml: $(TOP)/5_grid.odb
+signoff/ppe_top_bumps.toml: $(TOP)/6_grid.odb
 	cp $(TOP)/ppe_top_bumps.toml $@
 top-bumps: signoff/ppe_top_bumps.toml

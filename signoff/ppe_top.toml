@@ -3,7 +3,7 @@ design = "designs/ppe_top.json"
 
 [files]
 synth = "build/ppe_top/1_synth.v"
-def = "build/ppe_top/6_placed.def"
+def = "build/ppe_top/9_placed.def"
 gds = "build/ppe_top/final.gds"
 
 [[mode]]

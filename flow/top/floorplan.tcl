@@ -45,7 +45,7 @@ puts [format "SRAM %.3f um into the tile, at y %.3f um" [expr {double($ram_dx) /
 # SRAM with its halo. The north halo is 1 um, because the SRAM has no pins
 # there and the spine margin runs above it.
 set halo [microns $::env(TOP_RAM_HALO)]
-set halo_north [microns 1.0]
+set halo_north [microns $::env(TOP_RAM_HALO_NORTH)]
 # Each L grows by one row and by an M7 strap's width, to keep the rails'
 # via stacks clear of the tile's pins and obstructions.
 set clear_x [microns 0.6]
@@ -134,19 +134,27 @@ for {set column 0} {$column < $columns} {incr column} {
   fence engine_$column [list [expr {$x + $notch_x}] $notch_y [expr {$x + $tile_width}] [expr {$ram_y - $halo}]] \
     "g_column\[$column\].u_lookup."
 }
-fence ingress [list [$die xMin] [$die yMin] [tile_x 0] [$die yMax]] u_ingress.
-fence egress [list [expr {[tile_x [expr {$columns - 1}]] + $tile_width}] [$die yMin] [$die xMax] [$die yMax]] u_egress.
+
+# Keep the ends' fences below the north margin, where the reset registers
+# and the spines run from end to end.
+set margin_y [expr {(($ram_y + $ram_height + $halo_north + $row_height - 1) / $row_height) * $row_height}]
+fence ingress [list [$die xMin] [$die yMin] [tile_x 0] $margin_y] u_ingress.
+fence egress [list [expr {[tile_x [expr {$columns - 1}]] + $tile_width}] [$die yMin] [$die xMax] $margin_y] u_egress.
 
 # Synthesis names only registers and clock gates by hierarchy. Let each
 # unnamed cell join a fence when every fenced cell that it shares a net
 # with lies in that one fence, and repeat until no cell joins, so that the
-# hash, compare and alignment logic follows its registers. Clock, reset and
-# scan-enable nets are too wide to say anything and are passed over.
-set widest 32
+# hash, compare and alignment logic follows its registers. Clock nets are
+# too wide to say anything and are passed over, while the selects of 40 to
+# 130 loads inside one unit count, or the inverters between them stay out.
+# The named cells left outside (the reset registers) never join, because
+# joins through them carry the synchronizer into an engine's fence.
+set widest 256
 for {set pass 1} {$pass <= 20} {incr pass} {
   set joined 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+    if {[string first . [plain_name $inst]] >= 0} continue
     set near {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]

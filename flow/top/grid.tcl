@@ -108,7 +108,7 @@ foreach net {VDD VSS} row {25.0 75.0} {
 }
 close $feeds
 
-write_db $results/5_grid.odb
+write_db $results/6_grid.odb
 if {$open} {
   error "the grid leaves supply shapes or pins unconnected"
 }

@@ -48,4 +48,4 @@ foreach port {clk rst_n scan_en} {
 }
 puts "placed [llength $west] west, [llength $east] east and 3 spine pins"
 
-write_db $results/3_pins.odb
+write_db $results/4_pins.odb

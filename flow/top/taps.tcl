@@ -9,4 +9,4 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
   -halo_width_x 1 -halo_width_y 1
 tiles_as_block
 
-write_db $results/4_taps.odb
+write_db $results/5_taps.odb
