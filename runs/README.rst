@@ -80,3 +80,30 @@ stage was not reached or the figure does not apply.
      - \-
      - \-
      - 4,280 (54.9%)
+   * - 2026-12-20-top-placement
+     - 88060f6
+     - global placement
+     - -361 (ideal clocks)
+     - -36,100
+     - not run
+     - 0.087 (placer)
+     - \-
+     - 2,785 top cells (7.6%)
+   * - 2026-12-20-top-placement-timing
+     - see record
+     - global placement, legalized, timing repair
+     - +200.5
+     - 0
+     - not run
+     - 0.088 (placer)
+     - \-
+     - 3,365 top cells (8.1%)
+   * - 2026-12-20-top-scan
+     - see record
+     - scan swap and stitch, early sign-off
+     - +200.5 func, +2,577 shift
+     - 0
+     - not run
+     - 0.088 (placer)
+     - \-
+     - 3,365 top cells (8.1%)
