@@ -32,7 +32,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 ci: ci-function ci-tile ci-top
 	@echo "ci: all passed"
 
-ci-function: xprop
+ci-function: xprop latency
 	signoff run signoff/ppe_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_top_function
 	signoff run signoff/ppe_tile.toml --only lock,design --out $(SIGNOFF_OUT)/ci_tile_design
 
@@ -41,9 +41,15 @@ ci-tile: tile-ci tile-equiv tile-early
 ci-top: top-synth top-platform
 	signoff run signoff/ppe_top.toml --early $(TOP)/1_synth.v --out $(SIGNOFF_OUT)/ci_top_early
 
-.PHONY: xprop
+.PHONY: xprop latency scan-tile
 xprop:
 	tests/xprop/run.sh
+
+latency:
+	tests/latency/run.sh
+
+scan-tile: $(TILE)/ppe_tile.v
+	tests/scan/run.sh --top ppe_tile --netlist $(TILE)/ppe_tile.v --chains $(TILE)/scan_chains.txt
 
 .PHONY: help
 help:
