@@ -61,3 +61,10 @@ export SIM_RUN
 # The router's own options to the tree builder: a bound on skew, the tree's
 # own and a reserve for routing, and on the clock slew at the registers (ps).
 ROUTER_CTS_ARGS = -max_skew 30 -max_sink_slew 80
+
+# A session of the router for the checks across the levels (flat timing,
+# drop analysis): $(call check_run,THREADS) SCRIPT, or $(CHECK_RUN) SCRIPT
+# with two threads, for sessions that run side by side.
+check_run = laypnr -exit -no_init -threads $(1)
+CHECK_RUN = $(call check_run,2)
+export CHECK_RUN
