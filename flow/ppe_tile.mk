@@ -51,6 +51,86 @@ $(eval $(call tile_stage,9_placed,timing,8_stitch.odb))
 $(TILE)/9_placed.def $(TILE)/9_placed.v: $(TILE)/9_placed.odb
 tile-place: $(TILE)/9_placed.odb
 
+# clock tree, routing and repair at both corners
+TILE_REPAIR_CORNERS := SS FF
+TILE_SETUP_MARGIN := 10
+TILE_HOLD_MARGIN := 8
+
+TILE_LATE_ENV = $(TILE_ENV) TILE_CORNERS="$(TILE_REPAIR_CORNERS)" TILE_SETUP_MARGIN=$(TILE_SETUP_MARGIN) \
+  TILE_HOLD_MARGIN=$(TILE_HOLD_MARGIN) ROUTER_CTS_ARGS="$(ROUTER_CTS_ARGS)"
+
+# The stages from the clock tree on are stamped by the settings that they
+# read, kept in a file of their own, rather than by this whole file, so that
+# a new target here does not route the tile again.
+$(TILE)/late_settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo '$(TILE_LATE_ENV)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+define tile_late_stage
+STAMP_tile_$(1) = flow/tile/load.tcl flow/tile/reports.tcl flow/tile/$(2).tcl $(TILE_SDC) $(TILE)/late_settings.txt $(TILE)/$(3)
+$(BUILD)/stamps/tile_$(1).md5: | $(TILE)/$(3) $(TILE)/late_settings.txt
+$(TILE)/$(1).odb: $(BUILD)/stamps/tile_$(1).md5
+	$(TILE_LATE_ENV) $(4) TILE_FROM=$(basename $(3)) $(PNR_RUN) flow/tile/$(2).tcl > $(TILE)/$(1).log 2>&1 || { tail -20 $(TILE)/$(1).log; exit 1; }
+	@echo "tile: $(1) done"
+endef
+
+$(eval $(call tile_late_stage,10_cts,cts,9_placed.odb))
+$(eval $(call tile_late_stage,11_groute,groute,10_cts.odb,TILE_TREE_BUILT=1))
+$(eval $(call tile_late_stage,12_route,route,11_groute.odb,TILE_TREE_BUILT=1))
+
+# The final stage writes the database, DEF, netlist, abstract and SPEF.
+STAMP_tile_final = flow/tile/load.tcl flow/tile/reports.tcl flow/tile/final.tcl $(TILE_SDC) $(TILE)/late_settings.txt $(TILE)/12_route.odb
+$(BUILD)/stamps/tile_final.md5: | $(TILE)/12_route.odb $(TILE)/late_settings.txt
+$(TILE)/final.odb: $(BUILD)/stamps/tile_final.md5
+	$(TILE_LATE_ENV) TILE_TREE_BUILT=1 TILE_FROM=12_route $(PNR_RUN) flow/tile/final.tcl > $(TILE)/final.log 2>&1 || { tail -20 $(TILE)/final.log; exit 1; }
+	@echo "tile: final done"
+$(TILE)/final.def $(TILE)/ppe_tile.v $(TILE)/ppe_tile.spef $(TILE)/ppe_tile.lef: $(TILE)/final.odb
+
+# GDS of the routed tile, merged with the kit's cell layouts by KLayout
+KIT := $(FLOW_HOME)/platforms/asap7
+STAMP_tile_gds = scripts/merge_gds.py $(TILE)/final.def
+$(BUILD)/stamps/tile_gds.md5: | $(TILE)/final.def
+$(TILE)/final.gds: $(BUILD)/stamps/tile_gds.md5
+	python3 scripts/merge_gds.py --def $(TILE)/final.def --top ppe_tile --tech $(KIT)/KLayout/asap7.lyt \
+	  --lef $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  --gds $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds --out $@ > $(TILE)/gds.log 2>&1 \
+	  || { tail -20 $(TILE)/gds.log; exit 1; }
+	@tail -1 $(TILE)/gds.log
+tile-gds: $(TILE)/final.gds
+
+# Timing views, one corner a session: with several loaded, the fast view
+# gets the slow delays. Their constraints leave out the driving cells, which
+# the writer counts into every arc, and the case analysis on scan_en, so
+# that the shift paths keep their arcs.
+TILE_VIEW_CORNERS := SS FF TT
+STAMP_tile_view_sdc = $(TILE_SDC)
+$(TILE)/views/ppe_tile_view.sdc: $(BUILD)/stamps/tile_view_sdc.md5
+	@mkdir -p $(@D)
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis' $(TILE_SDC) > $@
+
+define tile_view
+STAMP_tile_view_$(1) = flow/tile/load.tcl flow/tile/views.tcl $(TILE)/views/ppe_tile_view.sdc $(TILE)/final.odb $(TILE)/ppe_tile.spef
+$(BUILD)/stamps/tile_view_$(1).md5: | $(TILE)/final.odb $(TILE)/views/ppe_tile_view.sdc
+$(TILE)/ppe_tile_$(1).lib: $(BUILD)/stamps/tile_view_$(1).md5
+	$(TILE_ENV) TILE_SDC=$(TILE)/views/ppe_tile_view.sdc TILE_CORNERS=$(1) TILE_TREE_BUILT=1 TILE_FROM=final \
+	  $(PNR_RUN) flow/tile/views.tcl > $(TILE)/views/$(1).log 2>&1 || { tail -20 $(TILE)/views/$(1).log; exit 1; }
+	@echo "tile: $(1) view done"
+endef
+$(foreach corner,$(TILE_VIEW_CORNERS),$(eval $(call tile_view,$(corner))))
+
+# clock insertion into the tile's registers, from the views, for the top's tree
+tile-insertion: $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE)/ppe_tile_$(corner).lib)
+	python3 scripts/clock_insertion.py $^
+	@grep -h "mean clock arrival" $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE)/views/latency_$(corner).txt)
+
+.PHONY: tile-cts tile-groute tile-route tile-final tile-gds tile-views tile-insertion
+tile-cts: $(TILE)/10_cts.odb
+tile-groute: $(TILE)/11_groute.odb
+tile-route: $(TILE)/12_route.odb
+tile-final: $(TILE)/final.odb
+tile-views: $(TILE)/ppe_tile.lef $(TILE)/ppe_tile.v $(TILE)/ppe_tile.spef $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE)/ppe_tile_$(corner).lib)
+
 # what CI runs after placement
 tile-ci: $(TILE)/9_placed.odb
 	$(TILE_ENV) TILE_FROM=9_placed $(PNR_CHECK) $(TILE)/ci.json flow/tile/ci.tcl > $(TILE)/ci.log 2>&1 || { grep -v '^read ' $(TILE)/ci.log | tail -20; exit 1; }

@@ -104,7 +104,8 @@ def main():
     for key in ["placement"] + [f"M{i}" for i in range(1, 7)]:
         box = blocked.get(key)
         gap = 0.0 if key == "placement" else NOTCH_GAP
-        covers = box is not None and box[0] <= notch_x + 1e-6 and box[1] <= notch_y + gap + 1e-6 \
+        rail_gap = NOTCH_GAP if key in ("M1", "M2") else 0.0
+        covers = box is not None and box[0] <= notch_x + rail_gap + 1e-6 and box[1] <= notch_y + gap + 1e-6 \
             and box[2] >= width - 1e-6 and box[3] >= height - 1e-6
         check(covers, f"{key} blockage covers the notch")
 

@@ -27,11 +27,14 @@ set die [$block getDieArea]
 odb::dbBlockage_create $block $notch_x_dbu $notch_y_dbu [$die xMax] [$die yMax]
 
 # Start the wiring obstruction 0.1 um above the notch edge, so that the key
-# pins on that edge keep their spacing to it.
+# pins on that edge keep their spacing to it. On M1 and M2 start it 0.1 um
+# east of the entry column too, because the end of the top row's rail at
+# the die's edge breaks the end-of-line keep-out at the obstruction's corner.
 set gap [expr {round(0.1 * $dbu)}]
 foreach layer {M1 M2 M3 M4 M5 M6} {
+  set x [expr {$layer in {M1 M2} ? $notch_x_dbu + $gap : $notch_x_dbu}]
   odb::dbObstruction_create $block [$tech findLayer $layer] \
-    $notch_x_dbu [expr {$notch_y_dbu + $gap}] [$die xMax] [$die yMax]
+    $x [expr {$notch_y_dbu + $gap}] [$die xMax] [$die yMax]
 }
 puts "notch from ($notch_x, $notch_y) to ($tile_width, $tile_height)"
 

@@ -4,13 +4,21 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set libs $platform/lib/NLDM
 set results $::env(TILE_RESULTS)
 
-# read the slow corner, flops in LVT only
-read_liberty $libs/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
-foreach vt {LVT SLVT} {
-  read_liberty $libs/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $libs/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $libs/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $libs/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+# Read the stage's corners, the slow one alone unless TILE_CORNERS names
+# more, with flops in LVT only.
+set corners [expr {[info exists ::env(TILE_CORNERS)] ? $::env(TILE_CORNERS) : "SS"}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  set which [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  read_liberty {*}$which $libs/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib
+  foreach vt {LVT SLVT} {
+    read_liberty {*}$which $libs/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty {*}$which $libs/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty {*}$which $libs/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty {*}$which $libs/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+  }
 }
 
 # read the previous stage, or the netlist at the start
@@ -24,8 +32,31 @@ if {$::env(TILE_FROM) eq "1_synth"} {
   read_db $results/$::env(TILE_FROM).odb
 }
 
-read_sdc $::env(TILE_SDC)
 source $platform/setRC.tcl
+
+# Read the constraints. Behind the clock tree their port budgets count from
+# the registers' mean arrival, so a stage after the tree reads them once its
+# wires are priced.
+set ::clock_tree_built [info exists ::env(TILE_TREE_BUILT)]
+proc read_tile_constraints {} {
+  read_sdc $::env(TILE_SDC)
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+if {!$::clock_tree_built} {
+  read_tile_constraints
+}
+
+# Free scan_en for repair, with the shift mode's budget of 350 ps inside the
+# tile counted at the functional period, so that its buffer tree meets shift
+# timing and the scan paths and scan_en itself get their hold padding.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  set outside [at_mean_arrival clk]
+  set_input_delay {*}$outside -max 539 [get_ports scan_en]
+  set_input_delay {*}$outside -min -40 [get_ports scan_en]
+}
 
 # keep tiny cells out
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL*}

@@ -26,7 +26,9 @@ proc port_bits {pattern} {
   lsort -dictionary $names
 }
 
-set depth 0.4
+# Keep pins 0.2 um deep, so that the end of a west-edge pin stays clear of
+# the via pads under the first M5 strap (end-of-line keep-out on M4).
+set depth 0.2
 
 # put headers and scan on both ends of the lower strip at the same heights
 set west [concat hdr_in_valid [port_bits hdr_in_data*] [port_bits scan_in*]]
