@@ -107,3 +107,30 @@ stage was not reached or the figure does not apply.
      - 0.088 (placer)
      - \-
      - 3,365 top cells (8.1%)
+   * - 2026-12-20-tile-clock-tree
+     - see record
+     - clock tree and repair
+     - +31.3 (SS, placement wires)
+     - 0
+     - +8.0 (FF)
+     - \-
+     - \-
+     - 4,676 (60.0%)
+   * - 2026-12-20-tile-route
+     - see record
+     - detailed route, GDS, views
+     - +33.3 (SS, extracted)
+     - 0
+     - +5.1 (FF)
+     - 5 edges by 1 track over the 25% reserve
+     - 0 router markers
+     - 4,683 (60.1%)
+   * - 2026-12-20-tile-signoff
+     - see record
+     - full sign-off
+     - +39.5 func, +7.1 shift (SS)
+     - 0
+     - +5.7 (FF)
+     - \-
+     - 0 (18,772 stock markers not judged)
+     - 4,683
