@@ -72,3 +72,7 @@ set tile_width $::env(TILE_WIDTH)
 set tile_height $::env(TILE_HEIGHT)
 set notch_x [expr {$site_width * int(($tile_width - $::env(NOTCH_WIDTH)) / $site_width)}]
 set notch_y [expr {$row_height * int(($tile_height - $::env(NOTCH_HEIGHT)) / $row_height)}]
+
+# M5 strap pairs, which the grid draws and the pins keep clear of
+set m5_strap_pitch 5.4
+set m5_strap_offset 2.7

@@ -3,14 +3,15 @@
 source $::env(TILE_SCRIPTS)/load.tcl
 
 # Pick count tracks of a layer evenly from low to high, away from the M5
-# straps, whose pairs take the first micron of every 5.4 um.
+# straps: each pair and 0.3 um around it, one micron in every pitch.
 proc pick_tracks {layer low high count} {
   set offset [dict get {M3 0.009 M4 0.012 M5 0.012} $layer]
   set pitch [dict get {M3 0.036 M4 0.048 M5 0.048} $layer]
   set free {}
   for {set k [expr {int(ceil(($low - $offset) / $pitch))}]} {$offset + $k * $pitch <= $high} {incr k} {
     set at [expr {$offset + $k * $pitch}]
-    if {$layer eq "M5" && fmod($at, 5.4) < 1.0} continue
+    set from_strap [expr {fmod($at - $::m5_strap_offset + 0.3 + $::m5_strap_pitch, $::m5_strap_pitch)}]
+    if {$layer eq "M5" && $from_strap < 1.0} continue
     lappend free $at
   }
   if {[llength $free] < $count} { error "only [llength $free] $layer tracks from $low to $high for $count pins" }
