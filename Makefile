@@ -25,6 +25,7 @@ FORCE:
 -include tools/tools.mk
 -include flow/ppe_tile.mk
 -include flow/ppe_top.mk
+-include flow/checks.mk
 
 # What CI runs on every landing
 SIGNOFF_OUT := $(BUILD)/signoff

@@ -134,3 +134,21 @@ stage was not reached or the figure does not apply.
      - \-
      - 0 (18,772 stock markers not judged)
      - 4,683
+   * - 2026-12-20-flat-timing
+     - see record
+     - flat timing of the routed top with the tiles' netlists
+     - +33.3 func SS
+     - 0
+     - +1.8 func FF
+     - \-
+     - \-
+     - \-
+   * - 2026-12-20-flat-ir
+     - see record
+     - drop maps of the routed top with the tiles' grids
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
