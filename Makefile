@@ -42,7 +42,7 @@ ci-tile: tile-ci tile-equiv tile-early
 ci-top: top-synth top-platform
 	signoff run signoff/ppe_top.toml --early $(TOP)/1_synth.v --out $(SIGNOFF_OUT)/ci_top_early
 
-.PHONY: xprop latency scan-tile
+.PHONY: xprop latency scan-tile scan-top
 xprop:
 	tests/xprop/run.sh
 
@@ -51,6 +51,27 @@ latency:
 
 scan-tile: $(TILE)/ppe_tile.v
 	tests/scan/run.sh --top ppe_tile --netlist $(TILE)/ppe_tile.v --chains $(TILE)/scan_chains.txt
+
+# the top's chains run through the eight tiles' own
+scan-top: $(TILE)/ppe_tile.v $(TOP)/ppe_top.v
+	tests/scan/run.sh --top ppe_top --netlist $(TILE)/ppe_tile.v --netlist $(TOP)/ppe_top.v \
+	  --model models/fakeram_256x128.sv --chains $(TILE)/scan_chains.txt:8 --chains $(TOP)/scan_chains.txt
+
+# Every level from a clean checkout to GDS, the sign-off command on each, and
+# the project's own checks. Every step runs even when one before it fails,
+# and the target fails if any did.
+OWN_CHECKS := xprop latency tile-checks scan-tile scan-top flat-timing ir-maps
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory tile-gds tile-views || status=1; \
+	signoff run signoff/ppe_tile.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory top-gds || status=1; \
+	signoff run signoff/ppe_top.toml -j $(THREADS) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 .PHONY: help
 help:
