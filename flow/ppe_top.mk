@@ -47,18 +47,28 @@ TOP_TREE_LOADS := 16
 TOP_SLVT_MAX := 32
 TOP_VIEWS_LEF := $(PLATFORM_OUT)/asap7_tech_overlap.lef $(PLATFORM_OUT)/fakeram_256x128.lef $(PLATFORM_OUT)/ppe_tile.lef
 
+# the tile's timing views, one a corner, written by the tile's flow
+TOP_TILE_VIEWS := $(BUILD)/ppe_tile
+TOP_TILE_LIBS := $(foreach corner,SS TT FF,$(TOP_TILE_VIEWS)/ppe_tile_$(corner).lib)
+
 TOP_ENV = TOP_RESULTS=$(TOP) TOP_SCRIPTS=flow/top TOP_SDC=$(TOP_SDC) TOP_VIEWS=$(PLATFORM_OUT) \
   TOP_WIDTH=$(TOP_WIDTH) TOP_HEIGHT=$(TOP_HEIGHT) TOP_TILE_X=$(TOP_TILE_X) TOP_TILE_STEP=$(TOP_TILE_STEP) \
   TOP_RAM_HALO=$(TOP_RAM_HALO) TOP_RAM_HALO_NORTH=$(TOP_RAM_HALO_NORTH) TOP_DENSITY=$(TOP_DENSITY) \
-  TOP_SCAN_CHAINS=$(TOP_SCAN_CHAINS) TOP_TREE_LOADS=$(TOP_TREE_LOADS)
+  TOP_SCAN_CHAINS=$(TOP_SCAN_CHAINS) TOP_TREE_LOADS=$(TOP_TREE_LOADS) TOP_TILE_VIEWS=$(TOP_TILE_VIEWS)
 
 .PHONY: top-floorplan top-place top-early
 
 # Each layout stage reads the previous one and redoes its work only when the
-# content of its scripts, settings, views or input changes.
+# content of its scripts, settings, views or input changes. The settings
+# are kept in a file of their own, so that a new target here redoes nothing.
+$(TOP)/settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo '$(TOP_ENV)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 define top_stage
-STAMP_top_$(1) = flow/top/load.tcl flow/top/$(2).tcl $(TOP_SDC) flow/ppe_top.mk $(TOP_VIEWS_LEF) $(TOP)/$(3)
-$(BUILD)/stamps/top_$(1).md5: | $(TOP)/$(3) $(TOP_VIEWS_LEF)
+STAMP_top_$(1) = flow/top/load.tcl flow/top/$(2).tcl $(TOP_SDC) $(TOP)/settings.txt $(TOP_VIEWS_LEF) $(TOP_TILE_LIBS) $(TOP)/$(3)
+$(BUILD)/stamps/top_$(1).md5: | $(TOP)/$(3) $(TOP_VIEWS_LEF) $(TOP)/settings.txt
 $(TOP)/$(1).odb: $(BUILD)/stamps/top_$(1).md5
 	$(TOP_ENV) TOP_FROM=$(basename $(3)) $(PNR_RUN) flow/top/$(2).tcl > $(TOP)/$(1).log 2>&1 || { tail -20 $(TOP)/$(1).log; exit 1; }
 	@echo "top: $(1) done"
@@ -98,3 +108,65 @@ top-early: $(TOP)/9_placed.def
 signoff/ppe_top_bumps.toml: $(TOP)/6_grid.odb
 	cp $(TOP)/ppe_top_bumps.toml $@
 top-bumps: signoff/ppe_top_bumps.toml
+
+# clock tree, routing and repair at both corners
+TOP_REPAIR_CORNERS := SS FF
+TOP_SETUP_MARGIN := 10
+TOP_HOLD_MARGIN := 5
+TOP_HOLD_BUFFER_PERCENT := 60
+TOP_ROUTE_ADJUSTMENT := 0.1
+TOP_SHIFT_SDC := constraints/ppe_top_shift.sdc
+
+TOP_LATE_ENV = $(TOP_ENV) TOP_CORNERS="$(TOP_REPAIR_CORNERS)" TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) \
+  TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) TOP_ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) \
+  TOP_TILE_INSERTION=$(TOP)/tile_insertion.txt ROUTER_CTS_ARGS="$(ROUTER_CTS_ARGS)"
+
+# The stages from the clock tree on are stamped by the settings that they
+# read, kept in a file of their own, rather than by this whole file, so that
+# a new target here does not route the top again.
+$(TOP)/late_settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo '$(TOP_LATE_ENV)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# the tile's insertion delay into its registers at each corner, from its views
+STAMP_top_tile_insertion = scripts/clock_insertion.py $(TOP_TILE_LIBS)
+$(TOP)/tile_insertion.txt: $(BUILD)/stamps/top_tile_insertion.md5
+	python3 scripts/clock_insertion.py $(TOP_TILE_LIBS) > $@
+	@cat $@
+
+define top_late_stage
+STAMP_top_$(1) = flow/top/load.tcl flow/top/reports.tcl flow/top/$(2).tcl $(TOP_SDC) $(TOP_SHIFT_SDC) \
+  $(TOP)/late_settings.txt $(TOP)/tile_insertion.txt $(TOP_VIEWS_LEF) $(TOP_TILE_LIBS) $(TOP)/$(3)
+$(BUILD)/stamps/top_$(1).md5: | $(TOP)/$(3) $(TOP)/late_settings.txt $(TOP)/tile_insertion.txt
+$(TOP)/$(1).odb: $(BUILD)/stamps/top_$(1).md5
+	$(TOP_LATE_ENV) $(4) TOP_FROM=$(basename $(3)) $(PNR_RUN) flow/top/$(2).tcl > $(TOP)/$(1).log 2>&1 || { tail -20 $(TOP)/$(1).log; exit 1; }
+	@echo "top: $(1) done"
+endef
+
+$(eval $(call top_late_stage,10_cts,cts,9_placed.odb))
+$(eval $(call top_late_stage,11_groute,groute,10_cts.odb,TOP_TREE_BUILT=1))
+$(eval $(call top_late_stage,12_route,route,11_groute.odb,TOP_TREE_BUILT=1))
+$(eval $(call top_late_stage,final,final,12_route.odb,TOP_TREE_BUILT=1))
+$(TOP)/final.def $(TOP)/ppe_top.v $(TOP)/ppe_top.spef: $(TOP)/final.odb
+
+# GDS of the routed top, merged by KLayout with the kit's cell layouts and
+# the tile's own GDS. The SRAM abstract has no layout and stays a black box.
+STAMP_top_gds = scripts/merge_gds.py $(TOP)/final.def $(TILE)/final.gds $(TOP_VIEWS_LEF)
+$(BUILD)/stamps/top_gds.md5: | $(TOP)/final.def
+$(TOP)/final.gds: $(BUILD)/stamps/top_gds.md5
+	python3 scripts/merge_gds.py --def $(TOP)/final.def --top ppe_top --tech $(KIT)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_OUT)/asap7_tech_overlap.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_OUT)/fakeram_256x128.lef $(PLATFORM_OUT)/ppe_tile.lef \
+	  --gds $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds \
+	  --block ppe_tile=$(TILE)/final.gds --black-box fakeram_256x128 --out $@ > $(TOP)/gds.log 2>&1 \
+	  || { tail -20 $(TOP)/gds.log; exit 1; }
+	@tail -1 $(TOP)/gds.log
+
+.PHONY: top-cts top-groute top-route top-final top-gds top-insertion
+top-insertion: $(TOP)/tile_insertion.txt
+top-cts: $(TOP)/10_cts.odb
+top-groute: $(TOP)/11_groute.odb
+top-route: $(TOP)/12_route.odb
+top-final: $(TOP)/final.odb
+top-gds: $(TOP)/final.gds

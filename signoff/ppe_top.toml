@@ -3,7 +3,7 @@ design = "designs/ppe_top.json"
 
 [files]
 synth = "build/ppe_top/1_synth.v"
-def = "build/ppe_top/9_placed.def"
+def = "build/ppe_top/final.def"
 gds = "build/ppe_top/final.gds"
 
 [[mode]]
@@ -23,10 +23,13 @@ lef = "build/platform/fakeram_256x128.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
 model = ["models/fakeram_256x128.sv"]
 
-# The tile's abstract states its L by OVERLAP shapes.
+# The tile's abstract states its L by OVERLAP shapes. Its timing views are
+# written one corner a session by the tile's flow.
 [[macro]]
 name = "ppe_tile"
 lef = "build/platform/ppe_tile.lef"
+gds = "build/ppe_tile/final.gds"
+lib = { slow = "build/ppe_tile/ppe_tile_SS.lib", typical = "build/ppe_tile/ppe_tile_TT.lib", fast = "build/ppe_tile/ppe_tile_FF.lib" }
 
 # The technology LEF with the OVERLAP layer enabled, for the tile's L.
 [platform]
@@ -37,10 +40,10 @@ committed = "signoff/ppe_top_bumps.toml"
 built = "build/ppe_top/ppe_top_bumps.toml"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "ppe_tile/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in after synthesis and stitched by location after global placement"
+reason = "scan flip-flops are swapped in after synthesis and stitched by location after global placement; chains 0 to 3 reach tile 0 through the top's flops, and a tile's scan inputs feed only the SI pins of its scan flops, which its own run proves unused at scan_en = 0"
 
 [[crossing]]
 scheme = "reset"

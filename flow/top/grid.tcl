@@ -29,9 +29,11 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 1.6 -offse
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 0.5
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 0.5
 
+# Space the cuts of the via arrays under the wide straps: at the default
+# 66 nm pitch the V6 arrays broke the deck's 45 nm cut spacing (V6.S.1-2-3).
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
-add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.114
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Reach the SRAM's M4 stripes with M5 straps in the pin-free channels of
@@ -45,6 +47,23 @@ add_pdn_connect -grid ram -layers {M5 M6}
 add_pdn_connect -grid ram -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
+
+# Take the M7 strap along the east edge off with its via stacks. Its M4
+# landings ended 30 nm short of the egress pins, which broke the end-of-line
+# keep-out of every pin there. The rails reach the straps further west.
+set edge [expr {[[$block getDieArea] xMax] - [microns 1.0]}]
+set removed 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box xMin] < $edge} continue
+      if {![$box isVia] && [[$box getTechLayer] getName] in {M1 M2}} continue
+      odb::dbSBox_destroy $box
+      incr removed
+    }
+  }
+}
+puts "removed $removed strap and via shapes along the east edge"
 
 # join the tiles' M6 pins to the M7 straps already drawn
 foreach tile $tiles {

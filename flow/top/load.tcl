@@ -5,15 +5,25 @@ set libs $platform/lib/NLDM
 set views $::env(TOP_VIEWS)
 set results $::env(TOP_RESULTS)
 
-# read the slow corner, flops in LVT only
-read_liberty $libs/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
-foreach vt {LVT SLVT} {
-  read_liberty $libs/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $libs/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $libs/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $libs/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+# Read the stage's corners, the slow one alone unless TOP_CORNERS names
+# more, with flops in LVT only. The tile comes with its own timing view of
+# each corner, so that paths into and out of the tiles are timed.
+set corners [expr {[info exists ::env(TOP_CORNERS)] ? $::env(TOP_CORNERS) : "SS"}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-read_liberty $libs/fakeram_256x128.lib
+foreach corner $corners {
+  set which [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  read_liberty {*}$which $libs/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib
+  foreach vt {LVT SLVT} {
+    read_liberty {*}$which $libs/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty {*}$which $libs/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty {*}$which $libs/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty {*}$which $libs/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+  }
+  read_liberty {*}$which $libs/fakeram_256x128.lib
+  read_liberty {*}$which $::env(TOP_TILE_VIEWS)/ppe_tile_${corner}.lib
+}
 
 # Read the technology with its OVERLAP layer and the tile with its L, then
 # the previous stage, or the netlist at the start.
