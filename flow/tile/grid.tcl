@@ -15,10 +15,11 @@ define_pdn_grid -name tile -voltage_domains CORE -pins M6
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# Strap on M5 and M6. The M5 pairs start half a pitch in, so no cell lies
-# more than 2.7 um from one: from 0.3 um the exit edge was 4.7 um from the
-# last pair, and its output buffers and exit registers dropped the most.
+# Strap on M5 and M6. The regular M5 pairs leave the exit edge 4.7 um from
+# the last one, where the output buffers and exit registers draw the most,
+# so one more pair stands 1.7 um from that edge.
 add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_strap_pitch -offset $m5_strap_offset
+add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_strap_pitch -offset $m5_exit_strap_offset -number_of_straps 1
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 add_pdn_connect -grid tile -layers {M1 M2}

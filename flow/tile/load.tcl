@@ -75,4 +75,5 @@ set notch_y [expr {$row_height * int(($tile_height - $::env(NOTCH_HEIGHT)) / $ro
 
 # M5 strap pairs, which the grid draws and the pins keep clear of
 set m5_strap_pitch 5.4
-set m5_strap_offset 2.7
+set m5_strap_offset 0.3
+set m5_exit_strap_offset 138.0
