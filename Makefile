@@ -1,6 +1,9 @@
 # Glandon-PPE build
 
 SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
 .DEFAULT_GOAL := help
 BUILD ?= build
 THREADS ?= 8

@@ -159,13 +159,16 @@ Scan
 
 Every flip-flop except the reset synchronizer is a scan flip-flop of the kit,
 swapped in after synthesis and stitched by location after global placement.
-Each tile has eight chains. At the top, chain ``k`` runs through tiles 0 to 7
-in order and then through the top's own flip-flops: engine ``k`` and column
-``k``'s reset register, then a share of the egress, ending at the east edge.
-Chain 0 also carries the ingress and the west end's reset registers. Every
-chain ends in the egress, since ``scan_out`` leaves at the east edge. No chain
-ends on a synchronizer stage, and the two synchronizer flip-flops are on no
-chain.
+Each tile has eight chains, and every chain ``k`` at the top passes tiles 0
+to 7 in order. The top's own flip-flops are shared so that no chain crosses
+the strip twice: chains 0 to 3 run from their ports through their own
+column's engine and reset register into tile 0 (chain 0 also carries the
+ingress and the west reset registers), and chains 4 to 7 run behind tile 7
+through their own columns from east to west. Every chain ends in a share of
+the egress next to the east pins, since ``scan_out`` leaves at the east edge.
+A hop from tile 7 back to the west end (about 1,100 um) missed setup in the
+functional mode, which times the scan inputs too. No chain ends on a
+synchronizer stage, and the two synchronizer flip-flops are on no chain.
 
 Floorplan
 ---------
