@@ -14,70 +14,87 @@ hardened tiles (`ppe_tile`, two stages each) in one row, plus a top level
 *The tile after global placement and scan stitching (140 x 89.91 um, notch
 105 x 45.63 um), run `2026-12-20-tile-outline`.*
 
-**Status: not signed off.** The design is at the trial-netlist stage: RTL,
-testbench, model, constraints and the flow through global placement exist for
-the tile; the top is synthesized and its floorplan is being built. Clock trees,
-routing, GDS and the full sign-off run have not been done. Figures below come
-from commit `HEAD` of this branch unless a run record names another.
+**Status: not signed off.** Both levels are routed to GDS. The tile's full
+sign-off run passed every check but `record` on the layout before its last
+grid change (run `2026-12-20-tile-signoff`); the top's first sign-off run
+found an IR miss and via spacing faults that are open (run
+`2026-12-20-top-signoff`). The RTL is not frozen yet. The items still open
+are listed in `signoff/pending` and below. Figures come from the runs named in
+the table, each recorded in `runs/`.
 
 ## Targets and results
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | tile placed WNS +90.5 ps, TNS 0 (ideal clock, no routing) | `2026-12-20-tile-outline` |
-| Hold | SS and FF, 8 ps uncertainty | not run (no clock tree yet) | |
+| Clock, tile | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | setup +39.5 ps func, +7.1 ps shift at SS (sign-off, extracted) | `2026-12-20-tile-signoff` |
+| Hold, tile | SS and FF, 8 ps uncertainty | +5.7 ps at FF, +20.1 ps at SS | `2026-12-20-tile-signoff` |
+| Clock, top | as above | setup +34.6 ps at SS (sign-off, extracted) | `2026-12-20-top-signoff` |
+| Hold, top | as above | +3.2 ps at FF, +23.4 ps at SS | `2026-12-20-top-signoff` |
+| Flat timing | both netlists, each copy's SPEF | +33.3 ps setup at SS, +1.8 ps hold at FF | `2026-12-20-flat-timing` |
 | Throughput | 1 header per cycle | 1.0 (`FIGURE headers_per_cycle`) | bench `workload` |
-| Stage occupancy | at most 6 cycles | 5 per stage, 6 in a tile's last stage (by construction; bench checks 92-cycle end-to-end latency) | bench, all runs |
-| Key to result | at most 7 cycles | 6 register steps (RTL assertions in the engine) | bench, all runs |
-| Tile cells | about 22,000 | 21,458 synthesized, 23,446 placed with port and repair buffers | `2026-12-20-tile-trial-synthesis` |
-| Top cells | about 16,000 | 14,690 synthesized (tiles and SRAMs as macros), estimate | `2026-12-20-top-grid` notes |
-| Tile starting utilization | 52% | 51.9% (placed 54.9%) | `2026-12-20-tile-outline` |
-| SLVT share | at most 32% of cells | 0.5% (tile, placed) | `2026-12-20-tile-outline` |
-| Tile routing layers | M1 to M6 | flow and pins held to M6 by the floorplan check | `2026-12-20-tile-checks` |
-| Top routing layers | M1 to M7, M8 and M9 power only | not routed | |
+| Stage occupancy | at most 6 cycles | 5 per stage, 6 in a tile's last stage | latency check |
+| Key to result | at most 7 cycles | 6 for every lookup | latency check |
+| Tile cells | about 22,000 | 21,385 synthesized; 28,847 placed with hold, clock and port buffers | `2026-12-20-tile-signoff` |
+| Top cells | about 16,000 | 14,690 synthesized; 25,133 routed with 8,198 hold cells | `2026-12-20-top-route` |
+| Tile starting utilization | 52% | 51.9% (60.1% routed) | `2026-12-20-tile-outline` |
+| SLVT share | at most 32% of cells | tile 2.1%, top 1.3% | `2026-12-20-tile-signoff`, `2026-12-20-top-route` |
+| Tile routing layers | M1 to M6 | M1 to M6, 0 router markers | `2026-12-20-tile-signoff` |
+| Top routing layers | signals to M7, M8 and M9 power only | signals M2 to M7, 0 router markers | `2026-12-20-top-route` |
 | Channels | at most 12 um | 10 um (150 um step, 140 um tile) | specification |
-| Static IR drop | 3% per rail at 1.25 x peak (0.4% tile, 2.0% top at 1.0 x) | top trial: 1.02% VDD, 0.62% VSS for one tile step at 22 mW estimated | `2026-12-20-top-grid` |
-| Scan | full scan, eight chains, 200 MHz shift | tile: 8 chains of 1,021 or 1,022 flops; shift simulation not run | `2026-12-20-tile-placement` |
-| Sign-off | SIGNOFF PASS at every level | not run in full | |
+| Static IR drop, tile | 0.5% at 1.25 x peak (0.4% at 1.0 x) | 0.396% at 1.0 x before the last grid change; see open items | `2026-12-20-tile-signoff` |
+| Static IR drop, top | 2.5% at 1.25 x peak (2.0% at 1.0 x) | VDD 2.10% at the SRAM pins (fails); top share at the tiles 1.29% at 1.25 x | `2026-12-20-top-signoff`, `2026-12-20-flat-ir` |
+| Scan | full scan, eight chains, 200 MHz shift | tile 8 chains of 1,021 or 1,022 flops, shifted in simulation; top chains stitched | `2026-12-20-tile-route`, scan check |
+| Coverage, mutants | 90% lines and branches; sign-off's mutant bars | 100% lines and branches; 29 of 30 and 19 of 20 caught | bench runs |
+| Sign-off | SIGNOFF PASS at every level | not yet | |
 
 ## What is closed and what is open
 
-Closed (with its run):
-- Specification, interface guide and review table (`doc/`).
-- Reference model and self-checking testbench: all ten runs pass in
-  Verilator under the sign-off command (`signoff run signoff/ppe_top.toml
-  --only design,bench`).
-- Tile flow through global placement with the project's floorplan, scan and
-  Vt checks; placed netlist proved equivalent to the RTL; early sign-off of
-  the placed tile gives SIGNOFF PARTIAL with every judged group passing.
-- SRAM access decided (the project's own R0 abstract), the tile's L outline
-  at the top decided, and the top grid sized, each by a trial in `runs/`.
+Closed, each with its run or check:
+- Specification, interface guide, integration notes, power grid guide and
+  review table (`doc/`).
+- Reference model and self-checking testbench: ten runs pass under the
+  sign-off command; coverage 100%; 29 of 30 mutants caught (the one survivor,
+  an engine's reset value, cannot reach a port).
+- The project's own checks: four-state reset check, latency check, scan shift
+  simulation of the routed tile, floorplan and scan check, SLVT share,
+  outline check at the top, flat timing and per-instance drop maps. Each was
+  seen to fail once on a bad input (recorded in `runs/` and `tests/`).
+- Tile from RTL to GDS and its hand-off views (abstract, netlist, SPEF, a
+  timing view per corner).
+- Top from RTL to GDS with a clock tree balanced to the tiles' registers.
 
 Open:
-- Top floorplan, grid and placement as committed scripts; top early sign-off
-  on a placed DEF.
-- Clock trees, routing, GDS, hand-off views and the full sign-off run at both
-  levels; flat timing; IR maps per instance; scan shift simulation.
-- The items in `signoff/pending`.
+- Tile: its drop after the last grid change (one more M5 pair at the exit
+  edge) has to be confirmed by sign-off, and the tile's `record` row renewed.
+- Top: the VDD drop at the SRAM supply pins is 2.10% against 2.0%; the
+  V6 via spacing faults from the grid's default cut pitch are fixed in the
+  scripts (78 nm) and the layout is being rebuilt; the whole sign-off run has
+  not finished once.
+- The tiles' bounding box covers the notch, so the sign-off command's
+  placement and macro overlap checks report the notch contents; the
+  project's outline check stands in (`tool:` rows in `signoff/pending`).
+- RTL freeze has not been declared.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | What CI runs: lock, design, bench and mutants; the tile through global placement with its checks; equivalence of the placed tile; early sign-off of both levels |
-| `make tile-place` | Tile from RTL to a placed, stitched database in `build/ppe_tile` |
-| `make top-synth` | Top synthesis with the tiles and SRAMs as macros |
-| `make tile-picture` | The picture above, from the placed DEF |
+| `make ci` | What CI runs: the four-state and latency checks; lock, design, bench and mutants; the tile through global placement with its checks, equivalence and early sign-off; the top's early sign-off on its synthesized netlist |
+| `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on each, then every one of the project's own checks |
+| `make tile-place`, `make tile-gds`, `make tile-views` | Tile to placement, to GDS, and its hand-off views, in `build/ppe_tile` |
+| `make top-place`, `make top-gds` | Top to placement and to GDS, in `build/ppe_top` |
+| `make flat-timing`, `make ir-maps` | Flat timing across the hierarchy; drop maps of every instance |
+| `make xprop`, `make latency`, `make scan-tile`, `make scan-top` | The project's own simulations |
 
+The test command is `make ci` (`.ci/run` checks the tools and calls it).
 `build/` may be a link to a scratch folder; every stage is redone only when
-the content of its inputs changes. The test command is `make ci`
-(`.ci/run` installs what it needs and calls it).
+the content of its inputs changes.
 
 Tools needed: the sign-off command `signoff` (the project's sign-off; only
 SIGNOFF PASS is signed off), the team's synthesis, router, simulator and
-equivalence tools, OpenROAD for pictures, Verilator, Python 3 and the ASAP7
-kit of OpenROAD-flow-scripts. `tools/` names the tools, their versions and
-which runs each step.
+equivalence tools, OpenROAD for pictures, KLayout's Python module for the GDS
+merge, Verilator, Python 3 and the ASAP7 kit of OpenROAD-flow-scripts.
+`tools/` names the tools, their versions and the steps each runs.
 
 ## Layout of the repository
 
@@ -85,13 +102,13 @@ which runs each step.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `ppe_pkg.sv` holds every field position and `STAGES_PER_TILE` |
 | `models/` | simulation model of the SRAM macro |
-| `tb/` | reference model and the self-checking testbench |
-| `tests/` | the project's own four-state simulation and test inputs |
+| `tb/` | reference model, self-checking testbench, clock-gate model |
+| `tests/` | the project's own simulations (four-state, latency, scan, flat timing) |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | make fragments and layout stages by level; generators of run-time views |
-| `scripts/` | the project's own checks (floorplan, outline, Vt share) and picture script |
-| `tools/` | tool command lines, synthesis script, versions |
-| `signoff/` | sign-off configurations and the locked limits |
+| `scripts/` | the project's own checks and picture script |
+| `tools/` | tool command lines, synthesis script, versions, log excerpts |
+| `signoff/` | sign-off configurations, the locked limits, the bump feed points and the pending list |
 | `designs/` | design descriptions for sign-off |
-| `doc/` | specification, interface guide, power grid, review table |
-| `runs/` | run table and a record of each run that decided something |
+| `doc/` | specification, interface guide, integration notes, power grid, drop maps, review table |
+| `runs/` | run table, sign-off record and a record of each run that decided something |
