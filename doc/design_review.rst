@@ -27,7 +27,7 @@ has been run on the design as it stands.
        free-running clock with a reset; only data bits gated.
      - Bench run ``gaps`` (traffic 1,0,0,0,1, two headers out); ``reset_traffic``
        (reset with ``in_valid`` 0 after traffic); the four-state run.
-     - passes (bench, four-state run); gatesim open
+     - passes (bench, four-state run, gate simulation of the tile)
    * - R2
      - Microcode executes on configuration packets: unwritten microcode turns
        the kind and ``key_op`` to X, and a program can rewrite a packet's kind.
@@ -82,7 +82,7 @@ has been run on the design as it stands.
      - Balance to the tiles' internal registers, adding each tile's insertion
        delay at its clock pin.
      - Flat timing at SS and FF with the tile parasitics, before and after.
-     - open (needs the clock tree)
+     - passes: res_* hold at FF +75.1 ps balanced to the registers, -34.2 ps to the pins (runs)
    * - R8
      - With two bump rows the top's drop exceeds a 1.6% share.
      - medium
@@ -90,7 +90,7 @@ has been run on the design as it stands.
        over the tiles; bumps fed over their pads.
      - Top grid trial with the tile's trial-synthesis power and 8 mW per SRAM,
        then the sign-off drop check.
-     - trial 1.02% VDD, 0.62% VSS (runs); sign-off ir open
+     - top sign-off drop 2.10% VDD at the SRAMs, open; tile 0.396% (runs)
    * - R9
      - The plan said the engine could never take another step; with two
        stages per tile one step is spare.
@@ -120,7 +120,7 @@ has been run on the design as it stands.
      - A fast-corner hold budget on every tile header, result and scan input,
        met by delay cells inside the tile.
      - Tile constraints; flat timing at FF.
-     - budget in the constraints; flat timing open
+     - passes: flat hold at FF +1.8 ps, tile to tile +59.2 ps (runs)
    * - S2
      - The top's I/O delays have no stated clock reference, while the egress
        is over a millimetre from the clock pin.
@@ -128,7 +128,7 @@ has been run on the design as it stands.
      - Port delays count from the mean clock arrival at the port registers,
        and the integration notes publish that arrival for the neighbours.
      - Sign-off timing of the top's ports with a built tree.
-     - open (needs the clock tree)
+     - budgets count from the mean arrival; figure published in the integration notes
    * - S3
      - An entry has no valid bit, so a table cleared with zeros returns a hit
        for key 0.
