@@ -13,8 +13,8 @@ Deliverables
 View                   Source
 =====================  ====================================================
 GDS of the tile        ``make tile-gds`` (routed tile, kit cells merged)
-GDS of the top         ``make top-gds`` (tiles and SRAM abstracts as black
-                       boxes)
+GDS of the top         ``make top-gds`` (the tiles' own GDS merged, the SRAM
+                       abstract as a black box)
 LEF                    the tile's abstract with its L outline, written by the
                        tile flow
 Liberty                the tile's timing view at SS, TT and FF, each written
@@ -40,8 +40,16 @@ edge and the egress output register at the east edge, over a millimetre apart,
 and both are balanced with the registers inside the tiles. You must therefore
 clock the parser's output registers and the traffic manager's input
 registers at the same arrival as these port registers, within the skew that
-your budget allows. The arrival at each corner is published here once the
-top's clock tree is built; until then the figure is open.
+your budget allows. The mean arrival at the port registers, from the top's
+sign-off timing of run ``2026-12-20-top-rebuild``, is:
+
+=======  ==============  ======================================
+Corner   Mean arrival    Spread over the port registers
+=======  ==============  ======================================
+SS       884 ps          51 ps
+TT       696 ps
+FF       584 ps
+=======  ==============  ======================================
 
 =============  ======================================================
 Interface      Budget at the block's pins

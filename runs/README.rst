@@ -152,3 +152,39 @@ stage was not reached or the figure does not apply.
      - \-
      - \-
      - \-
+   * - 2026-12-20-top-clock-tree
+     - see record
+     - clock tree and repair
+     - +17.9
+     - 0
+     - +23.7 SS, +3.8 FF
+     - \-
+     - \-
+     - \-
+   * - 2026-12-20-top-route
+     - see record
+     - detailed route, extraction, GDS
+     - +31.8
+     - 0
+     - +22.9 SS, +5.6 FF
+     - 220 (284 after repair), all with free tracks
+     - 0 router markers
+     - 4,015 top cells
+   * - 2026-12-20-top-signoff
+     - see record
+     - sign-off, partial
+     - +34.6
+     - 0
+     - +3.2 FF
+     - \-
+     - V6.S open (first 85 of 286 windows)
+     - \-
+   * - 2026-12-20-top-rebuild
+     - see record
+     - tile and top rebuilt, layout and timing sign-off groups
+     - +43.9 (SS)
+     - 0
+     - -3.7 FF (3 endpoints)
+     - \-
+     - 0 router markers; deck not run
+     - 3,948 top cells
