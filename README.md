@@ -15,12 +15,16 @@ hardened tiles (`ppe_tile`, two stages each) in one row, plus a top level
 105 x 45.63 um), run `2026-12-20-tile-outline`.*
 
 **Status: not signed off.** Both levels are routed to GDS. The tile's full
-sign-off run passed every check but `record` on the layout before its last
-grid change (run `2026-12-20-tile-signoff`); the top's first sign-off run
-found an IR miss and via spacing faults that are open (run
-`2026-12-20-top-signoff`). The RTL is not frozen yet. The items still open
-are listed in `signoff/pending` and below. Figures come from the runs named in
-the table, each recorded in `runs/`.
+sign-off run passed every check but `record` (run `2026-12-20-tile-signoff`);
+its grid has since gained one M5 pair at the exit edge, and sign-off's power
+and drop checks pass on that layout (0.355% against 0.4%, run
+`2026-12-20-top-rebuild`). The rebuilt top meets setup and misses hold by
+3.7 ps at three SRAM address pins, slew on four nets and the VDD drop at the
+SRAMs (2.12% against 2.0%). The RTL is not frozen yet. Every open item is in
+`signoff/pending` and in the list below. The figures come from the runs named
+in the table, each recorded in `runs/`; the latest layouts are those of
+commit `6316d26`, and later commits change documents, records and the
+Makefile's default paths only.
 
 ## Targets and results
 
@@ -28,21 +32,21 @@ the table, each recorded in `runs/`.
 |---|---|---|---|
 | Clock, tile | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | setup +39.5 ps func, +7.1 ps shift at SS (sign-off, extracted) | `2026-12-20-tile-signoff` |
 | Hold, tile | SS and FF, 8 ps uncertainty | +5.7 ps at FF, +20.1 ps at SS | `2026-12-20-tile-signoff` |
-| Clock, top | as above | setup +34.6 ps at SS (sign-off, extracted) | `2026-12-20-top-signoff` |
-| Hold, top | as above | +3.2 ps at FF, +23.4 ps at SS | `2026-12-20-top-signoff` |
+| Clock, top | as above | setup +43.9 ps at SS (sign-off, extracted, rebuilt top) | `2026-12-20-top-rebuild` |
+| Hold, top | as above | -3.7 ps at FF on three SRAM address pins (open), +3.4 ps at SS | `2026-12-20-top-rebuild` |
 | Flat timing | both netlists, each copy's SPEF | +33.3 ps setup at SS, +1.8 ps hold at FF | `2026-12-20-flat-timing` |
 | Throughput | 1 header per cycle | 1.0 (`FIGURE headers_per_cycle`) | bench `workload` |
 | Stage occupancy | at most 6 cycles | 5 per stage, 6 in a tile's last stage | latency check |
 | Key to result | at most 7 cycles | 6 for every lookup | latency check |
 | Tile cells | about 22,000 | 21,385 synthesized; 28,847 placed with hold, clock and port buffers | `2026-12-20-tile-signoff` |
-| Top cells | about 16,000 | 14,690 synthesized; 25,133 routed with 8,198 hold cells | `2026-12-20-top-route` |
+| Top cells | about 16,000 | 14,690 synthesized; 24,492 placed with hold, clock and port buffers | `2026-12-20-top-rebuild` |
 | Tile starting utilization | 52% | 51.9% (60.1% routed) | `2026-12-20-tile-outline` |
 | SLVT share | at most 32% of cells | tile 2.1%, top 1.3% | `2026-12-20-tile-signoff`, `2026-12-20-top-route` |
 | Tile routing layers | M1 to M6 | M1 to M6, 0 router markers | `2026-12-20-tile-signoff` |
 | Top routing layers | signals to M7, M8 and M9 power only | signals M2 to M7, 0 router markers | `2026-12-20-top-route` |
 | Channels | at most 12 um | 10 um (150 um step, 140 um tile) | specification |
-| Static IR drop, tile | 0.5% at 1.25 x peak (0.4% at 1.0 x) | 0.396% at 1.0 x before the last grid change; see open items | `2026-12-20-tile-signoff` |
-| Static IR drop, top | 2.5% at 1.25 x peak (2.0% at 1.0 x) | VDD 2.10% at the SRAM pins (fails); top share at the tiles 1.29% at 1.25 x | `2026-12-20-top-signoff`, `2026-12-20-flat-ir` |
+| Static IR drop, tile | 0.5% at 1.25 x peak (0.4% at 1.0 x) | sign-off 0.355% at 1.0 x (passes); the project's stricter map 0.547% at 1.25 x (open) | `2026-12-20-top-rebuild` |
+| Static IR drop, top | 2.5% at 1.25 x peak (2.0% at 1.0 x) | VDD 2.12% at the SRAM terminals (open); top share at the tiles 1.33% at 1.25 x | `2026-12-20-top-rebuild`, `2026-12-20-flat-ir` |
 | Scan | full scan, eight chains, 200 MHz shift | tile 8 chains of 1,021 or 1,022 flops, shifted in simulation; top chains stitched | `2026-12-20-tile-route`, scan check |
 | Coverage, mutants | 90% lines and branches; sign-off's mutant bars | 100% lines and branches; 29 of 30 and 19 of 20 caught | bench runs |
 | Sign-off | SIGNOFF PASS at every level | not yet | |
@@ -63,17 +67,23 @@ Closed, each with its run or check:
   timing view per corner).
 - Top from RTL to GDS with a clock tree balanced to the tiles' registers.
 
-Open:
-- Tile: its drop after the last grid change (one more M5 pair at the exit
-  edge) has to be confirmed by sign-off, and the tile's `record` row renewed.
-- Top: the VDD drop at the SRAM supply pins is 2.10% against 2.0%; the
-  V6 via spacing faults from the grid's default cut pitch are fixed in the
-  scripts (78 nm) and the layout is being rebuilt; the whole sign-off run has
-  not finished once.
+Open (each in `signoff/pending` with its figure):
+- Top: VDD drop 2.12% at the SRAM terminals against 2.0%; the cells around
+  each SRAM read at most 2 mV, so the loss is between the macro grid and the
+  abstract's M4 stripes.
+- Top: hold -3.7 ps at FF into three SRAM address pins and slew on four
+  hold-buffer nets after the rebuild; an ECO round on the routed top is the
+  next step.
+- Top: the DRC deck has not run on the rebuilt layout, whose grid vias now
+  use the 78 nm cut pitch that the first run's V6 spacing faults called for.
+- Tile: the project's own drop map reads 0.547% at 1.25 times against 0.5%
+  (sign-off reads 0.355% at 1.0 times against 0.4%); the tile's recorded
+  sign-off figures predate the last grid change.
 - The tiles' bounding box covers the notch, so the sign-off command's
   placement and macro overlap checks report the notch contents; the
-  project's outline check stands in (`tool:` rows in `signoff/pending`).
-- RTL freeze has not been declared.
+  project's outline check stands in (`tool:` rows).
+- A whole sign-off run of the top has not finished once, and RTL freeze has
+  not been declared.
 
 ## Using the repository
 
