@@ -72,3 +72,28 @@ Not run
 The DRC deck was not run on the rebuilt top, so the V6 fix is not yet
 confirmed. The slew and hold misses need an ECO round on the routed top. The
 whole sign-off run of either level was not repeated on these layouts.
+
+DRC of the rebuilt top, partial
+-------------------------------
+
+``signoff run --only drc`` ran on the rebuilt top and was stopped after 108
+of its 286 windows, before the session ended. Outside the rules that stock
+blocks break too, those windows held:
+
+================  =======  ==============================================
+Rule              Markers  Note
+================  =======  ==============================================
+V6.S.1-2-3        18       89,864 in the first 85 windows before the
+                           78 nm cut pitch
+GCUT.AUX.1        127      not diagnosed
+M4.W.5            74       not diagnosed
+M5.W.5            12       not diagnosed
+ACTIVE.AUX.1      6        not diagnosed
+V1.M2.EN.2        5        not diagnosed
+M2.A.1            4        not diagnosed
+(unnamed)         6,460    not diagnosed
+================  =======  ==============================================
+
+The tile's own deck run found none of these, so they come from the top's
+own cells, grid or the merge of the tiles' GDS. The counts are of a partial
+run and are not the sign-off figure.
