@@ -147,7 +147,18 @@ endef
 $(eval $(call top_late_stage,10_cts,cts,9_placed.odb))
 $(eval $(call top_late_stage,11_groute,groute,10_cts.odb,TOP_TREE_BUILT=1))
 $(eval $(call top_late_stage,12_route,route,11_groute.odb,TOP_TREE_BUILT=1))
-$(eval $(call top_late_stage,final,final,12_route.odb,TOP_TREE_BUILT=1))
+
+# Extract the routed top in a session of its own, then repair the last
+# slew and hold misses on those wires and route the changed nets again.
+STAMP_top_route_spef = flow/top/load.tcl flow/top/extract.tcl $(TOP)/settings.txt $(TOP)/12_route.odb
+$(BUILD)/stamps/top_route_spef.md5: | $(TOP)/12_route.odb
+$(TOP)/12_route.spef: $(BUILD)/stamps/top_route_spef.md5
+	$(TOP_ENV) TOP_FROM=12_route $(PNR_RUN) flow/top/extract.tcl > $(TOP)/12_route_spef.log 2>&1 || { tail -20 $(TOP)/12_route_spef.log; exit 1; }
+
+$(eval $(call top_late_stage,12_eco,eco,12_route.odb,TOP_TREE_BUILT=1))
+STAMP_top_12_eco += $(TOP)/12_route.spef
+$(BUILD)/stamps/top_12_eco.md5: | $(TOP)/12_route.spef
+$(eval $(call top_late_stage,final,final,12_eco.odb,TOP_TREE_BUILT=1))
 $(TOP)/final.def $(TOP)/ppe_top.v $(TOP)/ppe_top.spef: $(TOP)/final.odb
 
 # GDS of the routed top, merged by KLayout with the kit's cell layouts and
@@ -163,10 +174,11 @@ $(TOP)/final.gds: $(BUILD)/stamps/top_gds.md5
 	  || { tail -20 $(TOP)/gds.log; exit 1; }
 	@tail -1 $(TOP)/gds.log
 
-.PHONY: top-cts top-groute top-route top-final top-gds top-insertion
+.PHONY: top-cts top-groute top-route top-eco top-final top-gds top-insertion
 top-insertion: $(TOP)/tile_insertion.txt
 top-cts: $(TOP)/10_cts.odb
 top-groute: $(TOP)/11_groute.odb
 top-route: $(TOP)/12_route.odb
+top-eco: $(TOP)/12_eco.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
