@@ -45,9 +45,13 @@ ci-tile: tile-ci tile-equiv tile-early
 ci-top: top-synth top-platform
 	signoff run signoff/ppe_top.toml --early $(TOP)/1_synth.v --out $(SIGNOFF_OUT)/ci_top_early
 
-.PHONY: xprop latency scan-tile scan-top
+.PHONY: xprop xprop-netlist latency scan-tile scan-top
 xprop:
 	tests/xprop/run.sh
+
+# the same four-state check on the routed netlists of both levels
+xprop-netlist: $(TILE)/ppe_tile.v $(TOP)/ppe_top.v
+	tests/xprop/run.sh --netlist $(TILE)/ppe_tile.v --netlist $(TOP)/ppe_top.v
 
 latency:
 	tests/latency/run.sh
@@ -63,7 +67,7 @@ scan-top: $(TILE)/ppe_tile.v $(TOP)/ppe_top.v
 # Every level from a clean checkout to GDS, the sign-off command on each, and
 # the project's own checks. Every step runs even when one before it fails,
 # and the target fails if any did.
-OWN_CHECKS := xprop latency tile-checks scan-tile scan-top flat-timing ir-maps
+OWN_CHECKS := xprop xprop-netlist latency tile-checks scan-tile scan-top flat-timing ir-maps
 .PHONY: signoff
 signoff:
 	@status=0; \

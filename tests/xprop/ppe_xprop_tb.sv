@@ -72,14 +72,6 @@ module ppe_xprop_tb;
     end
   end
 
-  for (genvar i = 0; i < TILES; i++) begin : g_watch
-    always @(negedge clk) begin
-      if (edge_count >= check_from && $isunknown(dut.g_column[i].u_tile.key_op)) begin
-        report($sformatf("key_op of tile %0d is unknown", i));
-      end
-    end
-  end
-
   // responses at egress
   always @(negedge clk) begin
     if (edge_count >= check_from && out_valid === 1'b1) begin
@@ -185,3 +177,24 @@ module ppe_xprop_tb;
   end
 
 endmodule
+
+// Watch key_op at every tile by binding to the tile's module, so that the
+// same check runs on the RTL and on the routed netlists, whose flat top
+// names the tiles with escaped identifiers.
+module ppe_xprop_tile_watch (
+  input logic clk,
+  input logic key_op
+);
+
+  always @(negedge clk) begin
+    if (ppe_xprop_tb.edge_count >= ppe_xprop_tb.check_from && $isunknown(key_op)) begin
+      ppe_xprop_tb.report($sformatf("key_op of %m is unknown"));
+    end
+  end
+
+endmodule
+
+bind ppe_tile ppe_xprop_tile_watch u_xprop_watch (
+  .clk(clk),
+  .key_op(key_op)
+);

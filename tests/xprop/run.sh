@@ -17,19 +17,42 @@ if [ -z "$SIM_RUN" ]; then
   exit 1
 fi
 
-# collect the sources
-files=(rtl/ppe_pkg.sv)
-for file in rtl/*.sv; do
-  [ "$file" = rtl/ppe_pkg.sv ] || files+=("$file")
+# Collect the sources: the RTL, or with --netlist FILE (repeatable) the
+# routed netlists with cell models from the kit's Liberty and the SRAM model.
+netlists=()
+plusargs=()
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --netlist) netlists+=("${2:?}"); shift 2 ;;
+    *) plusargs+=("$1"); shift ;;
+  esac
 done
-files+=(models/*.sv tb/models/*.sv tb/ppe_model.sv tests/xprop/ppe_xprop_tb.sv)
+log_dir=build/tb/xprop
+files=(rtl/ppe_pkg.sv)
+if [ ${#netlists[@]} -eq 0 ]; then
+  for file in rtl/*.sv; do
+    [ "$file" = rtl/ppe_pkg.sv ] || files+=("$file")
+  done
+  files+=(models/*.sv tb/models/*.sv)
+else
+  log_dir=build/tb/xprop_netlist
+  mkdir -p "$log_dir"
+  for file in "${netlists[@]}"; do
+    [ -f "$file" ] || { echo "xprop: missing netlist $file"; echo "XPROP FAIL"; exit 1; }
+  done
+  [ -n "${FLOW_HOME:-}" ] || { echo "xprop: FLOW_HOME is not set"; echo "XPROP FAIL"; exit 1; }
+  echo "xprop: modelling the cells of ${netlists[*]}"
+  python3 tests/scan/cell_models.py --liberty-dir "$FLOW_HOME/platforms/asap7/lib/NLDM" --out "$log_dir/cells.sv" \
+    "${netlists[@]}" || { echo "XPROP FAIL"; exit 1; }
+  files+=("$log_dir/cells.sv" models/*.sv "${netlists[@]}")
+fi
+files+=(tb/ppe_model.sv tests/xprop/ppe_xprop_tb.sv)
 
 # run and keep the log
-log_dir=build/tb/xprop
 mkdir -p "$log_dir"
 echo "xprop: simulating ppe_xprop_tb from an unknown state"
 status=0
-$SIM_RUN ppe_xprop_tb "${files[@]}" "$@" 2>&1 | tee "$log_dir/xprop.log" || status=$?
+$SIM_RUN ppe_xprop_tb "${files[@]}" ${plusargs[@]+"${plusargs[@]}"} 2>&1 | tee "$log_dir/xprop.log" || status=$?
 if [ "$status" -ne 0 ] || ! grep -q '^XPROP PASS' "$log_dir/xprop.log"; then
   echo "xprop: failed, see $log_dir/xprop.log"
   exit 1
