@@ -39,6 +39,15 @@
     "inc": [],
     "instance": "dut.g_column[0].u_tile",
     "plusargs": [
+      "+test=smoke",
+      "+test=config_all",
+      "+test=hazards",
+      "+test=gaps",
+      "+test=reset_idle",
+      "+test=reset_traffic",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=readback",
       "+test=workload"
     ],
     "timescale": "1ns/1ps"

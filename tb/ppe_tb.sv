@@ -481,6 +481,20 @@ module ppe_tb;
     end
   endtask
 
+  // Compare a field with itself in every stage, so that each bit of both
+  // compare operands decides the result, and keep each stage's answer in a
+  // word of its own.
+  task automatic compare_fields(int profile);
+    int offset;
+    $display("[%0d] equal fields compared in profile %0d", edge_count, profile);
+    for (int s = 0; s < STAGES; s++) begin
+      offset = below(64);
+      send(microcode_write(s, profile, make_instruction(ALU_EQ, OPERAND_B, WRITEBACK_FIELD, offset, offset, 4 * s,
+                                                        profile, random32(), 3'(below(8)))));
+    end
+    for (int k = 0; k < 8; k++) send(data_header(profile));
+  endtask
+
   task automatic program_tables(int skip_percent = 0);
     for (int t = 0; t < TILES; t++) begin
       for (int b = 0; b < BUCKETS; b++) begin
@@ -552,6 +566,7 @@ module ppe_tb;
     program_tables();
     $display("[%0d] program sent", edge_count);
     sweep_offsets(5);
+    compare_fields(1);
     for (int k = 0; k < 40; k++) send(data_header(below(8)));
     send(microcode_read(3, 5));
     send(table_read(2, 7, 1));
