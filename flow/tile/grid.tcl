@@ -15,11 +15,11 @@ define_pdn_grid -name tile -voltage_domains CORE -pins M6
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# Strap on M5 and M6. The regular M5 pairs leave the exit edge 4.7 um from
-# the last one, where the output buffers and exit registers draw the most,
-# so one more pair stands 1.7 um from that edge.
+# Strap M5 in pairs every 2.7 um and M6 every 5.4 um. At 5.4 um the M5
+# pairs left the rails 2.7 um to carry, and the project's drop map read the
+# clock leaves and header registers between two pairs at 0.55% of the
+# supply at 1.25 times the workload's power.
 add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_strap_pitch -offset $m5_strap_offset
-add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_strap_pitch -offset $m5_exit_strap_offset -number_of_straps 1
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 add_pdn_connect -grid tile -layers {M1 M2}

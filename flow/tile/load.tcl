@@ -50,11 +50,13 @@ if {!$::clock_tree_built} {
 
 # Free scan_en for repair, with the shift mode's budget of 350 ps inside the
 # tile counted at the functional period, so that its buffer tree meets shift
-# timing and the scan paths and scan_en itself get their hold padding.
+# timing and the scan paths and scan_en itself get their hold padding. The
+# repair aims 10 ps inside that budget, because sign-off's extraction read
+# the scan_en paths 9 ps slower than the flow's own.
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
   set outside [at_mean_arrival clk]
-  set_input_delay {*}$outside -max 539 [get_ports scan_en]
+  set_input_delay {*}$outside -max 549 [get_ports scan_en]
   set_input_delay {*}$outside -min -40 [get_ports scan_en]
 }
 
@@ -74,6 +76,5 @@ set notch_x [expr {$site_width * int(($tile_width - $::env(NOTCH_WIDTH)) / $site
 set notch_y [expr {$row_height * int(($tile_height - $::env(NOTCH_HEIGHT)) / $row_height)}]
 
 # M5 strap pairs, which the grid draws and the pins keep clear of
-set m5_strap_pitch 5.4
+set m5_strap_pitch 2.7
 set m5_strap_offset 0.3
-set m5_exit_strap_offset 138.0

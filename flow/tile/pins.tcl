@@ -12,7 +12,6 @@ proc pick_tracks {layer low high count} {
     set at [expr {$offset + $k * $pitch}]
     set from_strap [expr {fmod($at - $::m5_strap_offset + 0.3 + $::m5_strap_pitch, $::m5_strap_pitch)}]
     if {$layer eq "M5" && $from_strap < 1.0} continue
-    if {$layer eq "M5" && abs($at - $::m5_exit_strap_offset - 0.15) < 0.8} continue
     lappend free $at
   }
   if {[llength $free] < $count} { error "only [llength $free] $layer tracks from $low to $high for $count pins" }
