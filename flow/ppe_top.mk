@@ -68,12 +68,15 @@ $(TOP)/settings.txt: FORCE
 
 define top_stage
 STAMP_top_$(1) = flow/top/load.tcl flow/top/$(2).tcl $(TOP_SDC) $(TOP)/settings.txt $(TOP_VIEWS_LEF) $(TOP_TILE_LIBS) $(TOP)/$(3)
-$(BUILD)/stamps/top_$(1).md5: | $(TOP)/$(3) $(TOP_VIEWS_LEF) $(TOP)/settings.txt
+$(BUILD)/stamps/top_$(1).md5: | $(TOP)/$(3) $(TOP_VIEWS_LEF) $(TOP_TILE_LIBS) $(TOP)/settings.txt
 $(TOP)/$(1).odb: $(BUILD)/stamps/top_$(1).md5
+	@$(if $(TILE_ABSTRACT),true,echo "top: no tile abstract at $(TILE)/ppe_tile.lef, run make tile-views first"; exit 1)
 	$(TOP_ENV) TOP_FROM=$(basename $(3)) $(PNR_RUN) flow/top/$(2).tcl > $(TOP)/$(1).log 2>&1 || { tail -20 $(TOP)/$(1).log; exit 1; }
 	@echo "top: $(1) done"
 endef
 
+# The layout stages stop when the tile has no abstract yet, which a make
+# that builds the tile first would only read at its next call.
 $(eval $(call top_stage,2_floorplan,floorplan,1_synth.v))
 $(eval $(call top_stage,3_scan,scan_swap,2_floorplan.odb))
 $(eval $(call top_stage,4_pins,pins,3_scan.odb))
