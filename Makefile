@@ -37,7 +37,7 @@ ci: ci-function ci-tile ci-top
 	@echo "ci: all passed"
 
 ci-function: xprop latency
-	signoff run signoff/ppe_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_top_function
+	signoff run signoff/ppe_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_top_function
 	signoff run signoff/ppe_tile.toml --only lock,design --out $(SIGNOFF_OUT)/ci_tile_design
 
 ci-tile: tile-ci tile-equiv tile-early
@@ -82,5 +82,5 @@ signoff:
 
 .PHONY: help
 help:
-	@echo "make ci        what CI runs: lock, design, bench, mutants, tile flow to global placement, equivalence, early sign-off"
+	@echo "make ci        what CI runs: lock, design, bench, coverage, mutants, tile flow to global placement, equivalence, early sign-off"
 	@echo "make signoff   every level from a clean checkout to GDS, then the sign-off command and the project's scripts"

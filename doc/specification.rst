@@ -300,6 +300,26 @@ width is 140 um (the 150 um step less the 10 um channel) and the height 333
 rows of 0.27 um (89.91 um), so the notch is 105 x 45.63 um and the lower
 strip 44.28 um tall, which gives 51.9%.
 
+RTL freeze
+----------
+
+The RTL is frozen from the commit that added this section. The first full
+pass of both levels to GDS and sign-off called for no change to it. From now
+on an RTL change needs a reason from a report, a review finding or a failing
+test, named in its commit message.
+
+The frozen outlines are:
+
+=========  ==========================================  ==========================
+Level      Outline                                     Area
+=========  ==========================================  ==========================
+tile       L in a 140 x 89.91 um box, north-east       12,587 um2 box, 7,796 um2
+           corner of 105 x 45.63 um cut away           L, 51.9% starting
+                                                       utilization
+top        1,300 x 100 um strip, tiles at x = 50.016   130,000 um2
+           + 150 k um, y = 0
+=========  ==========================================  ==========================
+
 Verification
 ------------
 
