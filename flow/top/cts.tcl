@@ -80,20 +80,30 @@ foreach {ram old} $ram_clocks {
   }
   if {$best eq ""} { error "no engine register to clock [$ram getName] from" }
 
-  # Give the SRAM a buffer of its own at its pin, fed from the net that
-  # feeds that leaf, because the SRAM's clock pin on the leaf net itself
-  # slowed the leaf's edges to 76 ps at TT.
+  # Give the SRAM a buffer of its own at its pin, because the SRAM's clock
+  # pin on the leaf net itself slowed the leaf's edges to 76 ps at TT. Feed
+  # it from TOP_SRAM_CLOCK_LEVELS levels above the leaf, so that the SRAM is
+  # clocked that many tree stages ahead of the engine registers: its inputs
+  # need 50 ps of hold, which took about 4,000 hold buffers in the engine
+  # band when the SRAM was clocked with the registers, while its read path
+  # and its inputs have setup to spare.
   set leaf [[[lindex $best 1] getFirstOutput] getInst]
+  set source [[$leaf findITerm A] getNet]
+  for {set level 1} {$level < $::env(TOP_SRAM_CLOCK_LEVELS)} {incr level} {
+    set driver [$source getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} break
+    set source [[[$driver getInst] findITerm A] getNet]
+  }
   set cell [odb::dbInst_create $block [$leaf getMaster] "sram_clock_buffer_$column"]
-  [$cell findITerm A] connect [[$leaf findITerm A] getNet]
+  [$cell findITerm A] connect $source
   set net [odb::dbNet_create $block "sram_clock_$column"]
   $net setSigType CLOCK
   [$cell findITerm Y] connect $net
   $pin connect $net
   $cell setLocation $x [expr {[$box yMin] - [microns 3.0]}]
   $cell setPlacementStatus PLACED
-  puts [format "%s clock from a buffer in parallel with %s, whose leaf reaches a register %.1f um away" [plain_name $ram] \
-    [$leaf getName] [expr {double([lindex $best 0]) / $dbu}]]
+  puts [format "%s clock from a buffer on %s, %d levels above %s, whose leaf reaches a register %.1f um away" \
+    [plain_name $ram] [$source getName] $level [$leaf getName] [expr {double([lindex $best 0]) / $dbu}]]
 }
 
 set_propagated_clock [all_clocks]
