@@ -22,6 +22,11 @@ CHANNEL_FIRST = 3.0
 CHANNEL_HALF = 0.5
 EDGE_KEEP = 0.2
 
+# One more channel at the middle, under a strap pair of its own, because the
+# drop analysis draws the SRAM's whole current at its centre, 3 um from the
+# nearest regular channel.
+CHANNEL_MIDDLE = WIDTH / 2
+
 # M4 supply stripes, as in the kit's view turned to run east to west
 STRIPE_WIDTH = 0.096
 STRIPE_PITCH = 0.768
@@ -60,7 +65,7 @@ def pin_order(pins):
 
 def pin_slots(count):
     """Track positions for count pins, clear of the strap channels and the edges, centred."""
-    channels = []
+    channels = [CHANNEL_MIDDLE]
     centre = CHANNEL_FIRST
     while centre < WIDTH:
         channels.append(centre)

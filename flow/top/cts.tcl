@@ -6,7 +6,13 @@ set reports $results/reports
 file mkdir $reports
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-tiles_as_cover
+
+# Build and time the tree with the tiles as blocks, so that its wires are
+# priced around the tiles as the router will lay them. With the tiles as
+# covers, the tree was balanced over wires that crossed the tiles, and once
+# routed the far branch into engine 3 clocked its registers up to 150 ps
+# late. The tiles become covers only while cells are legalized.
+tiles_as_block
 
 # Price clock wires as M5, where the tree is routed, not at the
 # platform's average of the stack.
@@ -108,7 +114,9 @@ foreach {ram old} $ram_clocks {
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+tiles_as_cover
 detailed_placement
+tiles_as_block
 
 # count the port budgets from the tree's mean arrival
 set ::clock_tree_built 1
@@ -130,6 +138,7 @@ set_dont_use {HB*xp67_ASAP7_75t_L}
 set_case_analysis 0 [get_ports scan_en]
 set cells_hold [llength [$block getInsts]]
 puts "setup repair added [expr {$cells_setup - $cells_before}] cells, hold repair [expr {$cells_hold - $cells_setup}]"
+tiles_as_cover
 detailed_placement
 check_placement -verbose -report_file_name $reports/10_check_placement.rpt
 tiles_as_block

@@ -41,6 +41,10 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # line up with the 1.6 um M7 pairs, so M6 straps across the SRAM join them.
 define_pdn_grid -name ram -macro -cells fakeram_256x128 -halo {2 2 2 1} -grid_over_boundary
 add_pdn_stripe -grid ram -layer M5 -width 0.12 -spacing 0.264 -pitch 6.0 -offset 2.748
+
+# Strap the middle channel too, where the drop analysis draws the SRAM's
+# current: from the regular pairs, 3 um off, its M4 stripes read 12.9 mV.
+add_pdn_stripe -grid ram -layer M5 -width 0.12 -spacing 0.264 -pitch 6.0 -offset 41.748 -number_of_straps 1
 add_pdn_stripe -grid ram -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid ram -layers {M4 M5}
 add_pdn_connect -grid ram -layers {M5 M6}
@@ -77,6 +81,34 @@ define_pdn_grid -name drawn -existing
 define_pdn_grid -name tile -macro -cells ppe_tile -grid_over_boundary
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
 pdngen
+
+# Take off the narrow V6 arrays that the SRAM grid stacks where one of its
+# M5 straps lies under an M7 strap, beside the full array of the same M6 and
+# M7 crossing. The two arrays' cuts stood 34 nm apart, and the deck wants
+# 45 nm (V6.S.1-2-3).
+set removed 0
+foreach net {VDD VSS} {
+  set full {}
+  set narrow {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+      if {![string match via6_7_* [[$box getBlockVia] getName]]} continue
+      if {[$box getDX] >= [microns 0.5]} { dict lappend full [$box yMin] $box } else { lappend narrow $box }
+    }
+  }
+  foreach box $narrow {
+    if {![dict exists $full [$box yMin]]} continue
+    foreach other [dict get $full [$box yMin]] {
+      if {[$other xMin] <= [$box xMax] && [$other xMax] >= [$box xMin]} {
+        odb::dbSBox_destroy $box
+        incr removed
+        break
+      }
+    }
+  }
+}
+puts "removed $removed V6 arrays beside a full array"
 
 # check both rails
 set open 0
