@@ -27,7 +27,9 @@ has been run on the design as it stands.
        free-running clock with a reset; only data bits gated.
      - Bench run ``gaps`` (traffic 1,0,0,0,1, two headers out); ``reset_traffic``
        (reset with ``in_valid`` 0 after traffic); the four-state run.
-     - passes (bench, four-state run, gate simulation of the tile)
+     - passes (bench, four-state run on the RTL and on both routed netlists,
+       sign-off's gate simulation of both routed netlists from all ones and
+       three random starts)
    * - R2
      - Microcode executes on configuration packets: unwritten microcode turns
        the kind and ``key_op`` to X, and a program can rewrite a packet's kind.
@@ -38,7 +40,7 @@ has been run on the design as it stands.
      - Four-state run from X writing and reading stage 0 word 0, the last
        stage's word 7 and a bucket of table 7; configuration writes among the
        workload's traffic.
-     - passes (four-state run, workload)
+     - passes (four-state run on the RTL and on both routed netlists, workload)
    * - R3
      - The SRAM turned to R90 has its M4 pins under its own M4 obstruction, on
        a horizontal edge.
@@ -82,7 +84,8 @@ has been run on the design as it stands.
      - Balance to the tiles' internal registers, adding each tile's insertion
        delay at its clock pin.
      - Flat timing at SS and FF with the tile parasitics, before and after.
-     - passes: res_* hold at FF +75.1 ps balanced to the registers, -34.2 ps to the pins (runs)
+     - passes: res_* hold at FF +75.1 ps balanced to the registers, -34.2 ps to the pins;
+       flat on the routed layouts setup +37.1 ps at SS, hold +6.9 ps at FF, result inputs +83.4 ps (runs)
    * - R8
      - With two bump rows the top's drop exceeds a 1.6% share.
      - medium
@@ -90,7 +93,9 @@ has been run on the design as it stands.
        over the tiles; bumps fed over their pads.
      - Top grid trial with the tile's trial-synthesis power and 8 mW per SRAM,
        then the sign-off drop check.
-     - top sign-off drop 2.10% VDD at the SRAMs, open; tile 0.396% (runs)
+     - tile passes (sign-off 0.211% VDD, 0.232% VSS; own map 0.312% and 0.357% at
+       1.25 times); top passes (sign-off 1.71% VDD at an SRAM, 1.00% VSS); worst instance in
+       the maps 0.78% VDD and 1.36% VSS at 1.25 times (runs)
    * - R9
      - The plan said the engine could never take another step; with two
        stages per tile one step is spare.
@@ -106,7 +111,7 @@ has been run on the design as it stands.
      - Equal reset depth to every unit and a stated first accepted edge.
      - Bench runs ``reset_idle`` and ``reset_traffic``: a header at the first
        accepted edge and one edge earlier.
-     - passes (bench)
+     - passes (bench, and sign-off's gate simulation of both routed netlists)
    * - R11
      - The tile is 1.56:1, not about 2:1.
      - low

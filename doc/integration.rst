@@ -41,14 +41,14 @@ and both are balanced with the registers inside the tiles. You must therefore
 clock the parser's output registers and the traffic manager's input
 registers at the same arrival as these port registers, within the skew that
 your budget allows. The mean arrival at the port registers, from the top's
-sign-off timing of run ``2026-12-20-top-rebuild``, is:
+sign-off timing of run ``2026-12-20-top-sram-clock``, is:
 
 =======  ==============  ======================================
-Corner   Mean arrival    Spread over the port registers
+Corner   Mean arrival    Largest port register off the mean
 =======  ==============  ======================================
-SS       884 ps          51 ps
-TT       696 ps
-FF       584 ps
+SS       823 ps          7.7 ps
+TT       627 ps          10.6 ps
+FF       512 ps          12.3 ps
 =======  ==============  ======================================
 
 =============  ======================================================

@@ -107,6 +107,10 @@ beyond the last strap shows as a hot edge. In the top map the VDD drop rises
 toward the north edge and the VSS drop toward the south edge, away from each
 rail's bump row, and the SRAMs stand out as loads at the notch.
 
+The maps of the routed layouts, from the run ``2026-12-20-top-sram-clock``
+in ``runs/``, are committed in ``doc/images/ir/``. They are generated files:
+``make ir-maps`` writes them again with ``scripts/ir_maps.py``.
+
 Summary table
 -------------
 
@@ -139,3 +143,9 @@ power figure of its own. The tile alone is fed at points 2 um apart along
 its M6 pins, not over the whole pins as sign-off feeds it, and reads about
 15% more drop than sign-off's own figure. Dynamic drop and current density
 are not judged.
+
+Each SRAM's current is spread over its supply pins here, while sign-off's
+drop check draws it at the SRAM's centre. The maps therefore read the SRAM
+terminals far lower than sign-off does (0.87% at 1.25 times for the top's
+cells and SRAMs, against sign-off's 2.12% at the workload's power), and they
+do not stand in for sign-off's figure there.

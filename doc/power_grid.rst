@@ -35,10 +35,13 @@ Layers
 Level    Layer      Straps                                  Role
 =======  =========  ======================================  ===================================
 tile     M1, M2     follow-pins                             cell rails
-tile     M5, M6     straps of the tile's own grid           M6 straps are the tile's supply pins
+tile     M5         0.12 um, VDD and VSS 0.072 um apart,    spreading into the follow-pins
+                    a pair every 2.7 um
+tile     M6         0.288 um, a pair every 5.4 um           the tile's supply pins
 top      M1, M2     follow-pins in the notch and margins    the top's cells
 top      M5         0.12 um, VDD and VSS 0.264 um apart,    SRAM grid, in the abstract's
-                    every 6.0 um over each SRAM             pin-free channels, to its M4 stripes
+                    every 6.0 um over each SRAM and one     pin-free channels, to its M4 stripes
+                    pair over its middle
 top      M6         0.288 um, a pair every 2.7 um over      joins the SRAM's M5 straps to M7
                     each SRAM
 top      M7         0.544 um, VDD and VSS pairs every 1.6   vertical current, joins the tiles'
@@ -53,7 +56,17 @@ M8 and M9 carry power only.
 The SRAM's M5 straps lie in the 6 um channels of its abstract, which do not
 line up with the 1.6 um M7 pairs, so about half of them would have no M7
 strap of their own rail above them. The M6 straps across the SRAM cross
-every M5 strap and every M7 strap and join them.
+every M5 strap and every M7 strap and join them. The abstract has one more
+channel at its middle, with a pair of its own, because the drop analysis
+draws the SRAM's whole current at its centre. Without that pair the current
+ran 3 um along the M4 stripes to the nearest channels, and the SRAM's
+terminal read 12.9 mV below the cells around it.
+
+The tile's M5 pairs stand every 2.7 um, so that no cell is more than 1.35 um
+of follow-pin from a pair. At 5.4 um the project's drop map read the tile
+alone at 0.547% of the supply at 1.25 times the workload's power, against
+its 0.5% share, with the worst cells (clock leaves and header registers)
+midway between two pairs.
 
 The notch rails lie on rows inside the tile's bounding box, and the router
 draws no rails on such rows while the tile stands there. The grid is

@@ -188,3 +188,21 @@ stage was not reached or the figure does not apply.
      - \-
      - 0 router markers; deck not run
      - 3,948 top cells
+   * - 2026-12-20-tile-grid-signoff
+     - f52d6b5
+     - whole sign-off, SIGNOFF PASS
+     - +22.7 (shift, SS)
+     - 0
+     - +6.2 FF
+     - 16 tracks, none short
+     - 0 router markers; deck passes
+     - 4,690.6 cell um2
+   * - 2026-12-20-top-sram-clock
+     - b562670
+     - whole sign-off, SIGNOFF OPEN (two tool items)
+     - +36.0 (func, SS)
+     - 0
+     - +11.3 FF
+     - 1,375 tracks, 440 edges short (before repair)
+     - 0 router markers; deck passes
+     - 4,116.2 cell um2 (top's own)
