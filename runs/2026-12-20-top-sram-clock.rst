@@ -134,6 +134,47 @@ timing (setup +37.1 ps at SS, hold +6.9 ps at FF, header hold between tiles
 +77.8 ps and result hold +71.8 ps at FF), and the drop maps (worst instance
 0.78% VDD and 1.36% VSS at 1.25 times, tile alone 0.31% and 0.36%).
 
+Drop of every instance, from ``make ir-maps`` on the last column's layout
+(mV and percent of 0.7 V, at the workload's power and at 1.25 times)::
+
+   Instance                 Rail  Share         1.0x (mV)  1.0x (%)  1.25x (mV)  1.25x (%)  Limit at 1.25x (%)  Result
+   ppe_tile alone           VDD   tile          1.75       0.250     2.19        0.312      0.5                 pass
+   ppe_top cells and SRAMs  VDD   top           4.95       0.707     6.19        0.884      2.5                 pass
+   g_column[0].u_tile       VDD   top           2.61       0.373     3.26        0.466      2.5                 pass
+   g_column[0].u_tile       VDD   tile and top  4.02       0.575     5.03        0.719      3.0                 pass
+   g_column[1].u_tile       VDD   top           3.03       0.433     3.79        0.541      2.5                 pass
+   g_column[1].u_tile       VDD   tile and top  4.34       0.621     5.43        0.776      3.0                 pass
+   g_column[2].u_tile       VDD   top           3.04       0.434     3.80        0.543      2.5                 pass
+   g_column[2].u_tile       VDD   tile and top  4.36       0.623     5.45        0.779      3.0                 pass
+   g_column[3].u_tile       VDD   top           3.04       0.434     3.79        0.542      2.5                 pass
+   g_column[3].u_tile       VDD   tile and top  4.38       0.625     5.47        0.781      3.0                 pass
+   g_column[4].u_tile       VDD   top           3.02       0.432     3.78        0.540      2.5                 pass
+   g_column[4].u_tile       VDD   tile and top  4.36       0.622     5.45        0.778      3.0                 pass
+   g_column[5].u_tile       VDD   top           3.03       0.432     3.78        0.540      2.5                 pass
+   g_column[5].u_tile       VDD   tile and top  4.34       0.621     5.43        0.776      3.0                 pass
+   g_column[6].u_tile       VDD   top           3.04       0.434     3.79        0.542      2.5                 pass
+   g_column[6].u_tile       VDD   tile and top  4.36       0.623     5.45        0.778      3.0                 pass
+   g_column[7].u_tile       VDD   top           2.99       0.427     3.74        0.534      2.5                 pass
+   g_column[7].u_tile       VDD   tile and top  4.34       0.620     5.43        0.775      3.0                 pass
+   ppe_tile alone           VSS   tile          2.00       0.285     2.50        0.357      0.5                 pass
+   ppe_top cells and SRAMs  VSS   top           4.58       0.654     5.72        0.818      2.5                 pass
+   g_column[0].u_tile       VSS   top           6.41       0.916     8.02        1.145      2.5                 pass
+   g_column[0].u_tile       VSS   tile and top  7.36       1.051     9.20        1.314      3.0                 pass
+   g_column[1].u_tile       VSS   top           6.69       0.955     8.36        1.194      2.5                 pass
+   g_column[1].u_tile       VSS   tile and top  7.53       1.075     9.41        1.344      3.0                 pass
+   g_column[2].u_tile       VSS   top           6.69       0.956     8.37        1.196      2.5                 pass
+   g_column[2].u_tile       VSS   tile and top  7.54       1.077     9.42        1.346      3.0                 pass
+   g_column[3].u_tile       VSS   top           6.72       0.960     8.40        1.200      2.5                 pass
+   g_column[3].u_tile       VSS   tile and top  7.56       1.080     9.45        1.351      3.0                 pass
+   g_column[4].u_tile       VSS   top           6.74       0.963     8.43        1.204      2.5                 pass
+   g_column[4].u_tile       VSS   tile and top  7.59       1.085     9.49        1.356      3.0                 pass
+   g_column[5].u_tile       VSS   top           6.70       0.957     8.38        1.197      2.5                 pass
+   g_column[5].u_tile       VSS   tile and top  7.54       1.077     9.43        1.347      3.0                 pass
+   g_column[6].u_tile       VSS   top           6.69       0.956     8.37        1.196      2.5                 pass
+   g_column[6].u_tile       VSS   tile and top  7.54       1.077     9.42        1.346      3.0                 pass
+   g_column[7].u_tile       VSS   top           6.69       0.956     8.37        1.195      2.5                 pass
+   g_column[7].u_tile       VSS   tile and top  7.54       1.077     9.43        1.347      3.0                 pass
+
 Not run
 -------
 

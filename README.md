@@ -34,6 +34,7 @@ commit `b562670` builds; later commits change documents and records only.
 | Clock, top | as above | setup +36.0 ps func, +2.9 ns shift at SS (sign-off, extracted) | `2026-12-20-top-sram-clock` |
 | Hold, top | as above | +11.3 ps at FF, +31.3 ps at SS | `2026-12-20-top-sram-clock` |
 | Flat timing | both netlists, each copy's SPEF, both modes | setup +37.1 ps at SS, hold +6.9 ps at FF; tile to tile hold +77.8 ps, engine to tile +71.8 ps at FF | `make flat-timing` on these layouts |
+| Power at the workload | (no limit; input to the drop budget) | tile 27.08 mW, whole top 327.9 mW at TT with eight tiles and 8 mW per SRAM | sign-off runs |
 | Throughput | 1 header per cycle | 1.0 (`FIGURE headers_per_cycle`) | bench `workload` |
 | Stage occupancy | at most 6 cycles | 5 per stage, 6 in a tile's last stage | latency check |
 | Key to result | at most 7 cycles | 6 for every lookup | latency check |
