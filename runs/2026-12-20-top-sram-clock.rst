@@ -178,6 +178,9 @@ Drop of every instance, from ``make ir-maps`` on the last column's layout
 Not run
 -------
 
-``make signoff`` as one command was not run; its steps were run one by one
-as above. The two surviving mutants of the top (an engine's reset value of
+``make signoff`` on a fresh clone of commit ``53f6b59`` rebuilt the tile
+and gave ``SIGNOFF PASS ppe_tile: 26 passed`` with the record compared; its
+top half was still running (past global routing) when this record was
+committed, so no whole run of the target has finished yet. The top's figures
+above come from the same steps run one by one. The two surviving mutants of the top (an engine's reset value of
 ``address_lookup_q``) were not answered with a test.

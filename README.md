@@ -73,8 +73,11 @@ Closed, each with its run or check:
   of sign-off passing (timing, electrical, clocks, equivalence, gate
   simulation, power, drop, DRC, LVS, levels) but the two below.
 - The whole flow from a clean checkout: `.ci/run` on a fresh clone with an
-  empty HOME passed in 15 minutes. `make signoff` has not yet run as one
-  command; its parts were run one by one on the layouts above.
+  empty HOME passed in 15 minutes. `make signoff` from a fresh clone
+  rebuilt the tile and gave SIGNOFF PASS on it, record compared; its top
+  half had reached global routing when these figures were committed, so a
+  whole `make signoff` run is still to finish once. The top's figures come
+  from the same steps run one by one.
 
 Open (the first item in `signoff/pending`):
 - The tile's bounding box covers the notch, so the sign-off command's
