@@ -79,12 +79,14 @@ Closed, each with its run or check:
   whole `make signoff` run is still to finish once. The top's figures come
   from the same steps run one by one.
 
-Open (the first item in `signoff/pending`):
+Open (the first item is in `signoff/pending`):
 - The tile's bounding box covers the notch, so the sign-off command's
   placement and macro overlap checks report the notch contents; the
   project's outline check (`make top-outline-check`) stands in and finds no
   cell inside any L (`tool:` rows, tried again with sign-off 1.6d on the
   final layout).
+- A whole `make signoff` run from a clean checkout has not finished once:
+  its tile half passed, and the top half was still running at this commit.
 - Two of the top's mutants survive, one in each draw (an engine's reset
   value of `address_lookup_q`, and that register stuck at 1 during reset).
   Both act only in the first cycle after reset, before any header reaches
