@@ -87,11 +87,16 @@ Open (the first item is in `signoff/pending`):
   final layout).
 - A whole `make signoff` run from a clean checkout has not finished once:
   its tile half passed, and the top half was still running at this commit.
-- Two of the top's mutants survive, one in each draw (an engine's reset
-  value of `address_lookup_q`, and that register stuck at 1 during reset).
-  Both act only in the first cycle after reset, before any header reaches
-  the engine; no test was found that shows them at a port. The bars are
-  met, and this is listed as a weakness of the testbench.
+- Two of the top's mutants survive, one in each draw, both in lookup
+  engine 2 (`address_lookup_q` stuck at 1, and its reset value stuck at 1).
+  Either holds the engine's result valid high from the third edge after its own
+  reset register releases. Tile 3 reads that signal only for a data packet, which
+  always sends a lookup, and for a read of table 2, which always sends a
+  read, so no stimulus that the interface allows shows them at a port. A
+  differential simulation of the mutated and the original top, 100,000
+  cycles with random resets for each of four seeds (a scratch bench, not
+  committed), found no difference at any port. The bars are met; this is
+  listed as a weakness of the testbench.
 
 ## Using the repository
 
