@@ -102,6 +102,11 @@ top-outline-check: top-platform $(TOP_DEF)
 	  $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_OUT)/fakeram_256x128.lef $(PLATFORM_OUT)/ppe_tile.lef" \
 	  OUTLINE_DEF=$(TOP_DEF) openroad -exit -no_init scripts/check_outline.tcl
 
+# the same check on the final layout, which stands in for sign-off's placement and overlap items
+.PHONY: top-outline-final
+top-outline-final: $(TOP)/final.def
+	$(MAKE) --no-print-directory top-outline-check TOP_DEF=$(TOP)/final.def
+
 # early sign-off on the placed layout
 TOP_SIGNOFF ?= signoff/ppe_top.toml
 top-early: $(TOP)/9_placed.def
