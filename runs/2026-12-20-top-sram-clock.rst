@@ -178,12 +178,14 @@ Drop of every instance, from ``make ir-maps`` on the last column's layout
 Not run
 -------
 
-``make signoff`` on a fresh clone of commit ``53f6b59`` rebuilt the tile
-and gave ``SIGNOFF PASS ppe_tile: 26 passed`` with the record compared; its
-top half was still running (past global routing) when this record was
-committed, so no whole run of the target has finished yet. The top's figures
-above come from the same steps run one by one. The two surviving mutants of the top (engine 2's ``address_lookup_q``
+``make signoff`` on a fresh clone of commit ``53f6b59`` was stopped in
+its top half. A later whole run on a fresh clone of ``e7392c4`` finished,
+and gave the same sign-off figures, flat timing and drop maps as this
+record (run ``2026-12-20-make-signoff``).
+
+The two surviving mutants of the top (engine 2's ``address_lookup_q``
 stuck at 1, and its reset value stuck at 1) were not answered with a test.
 Either holds the engine's result valid high from the third edge after its
-own reset register releases, and tile 3 reads it only for data packets and reads of
-table 2, whose own results are then correct, so no port shows them.
+own reset register releases, and tile 3 reads it only for data packets and
+reads of table 2, whose own results are then correct, so no port shows
+them.

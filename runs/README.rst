@@ -206,3 +206,12 @@ stage was not reached or the figure does not apply.
      - 1,375 tracks, 440 edges short (before repair)
      - 0 router markers; deck passes
      - 4,116.2 cell um2 (top's own)
+   * - 2026-12-20-make-signoff
+     - e7392c4
+     - make signoff from a clean checkout, both levels to GDS and sign-off
+     - +22.7 tile (shift, SS), +36.0 top (func, SS)
+     - 0
+     - +6.2 tile, +11.3 top (FF)
+     - \-
+     - 0 router markers; deck passes at both levels
+     - 4,690.6 tile, 4,116.2 top cell um2

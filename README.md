@@ -23,7 +23,10 @@ L-shaped block stay open. The hierarchy is therefore not signed off. The
 RTL is frozen (specification, RTL freeze). Every open item is in
 `signoff/pending` and in the list below. The figures come from the
 runs named in the table, each recorded in `runs/`, on the layouts that
-commit `b562670` builds; later commits change documents and records only.
+commit `b562670` builds. A whole `make signoff` from a clean checkout of
+commit `e7392c4` rebuilt both levels and gave every recorded figure again
+(run `2026-12-20-make-signoff`). Later commits change documents, records
+and the list of own checks that `make signoff` runs, not the layouts.
 
 ## Targets and results
 
@@ -73,26 +76,25 @@ Closed, each with its run or check:
   of sign-off passing (timing, electrical, clocks, equivalence, gate
   simulation, power, drop, DRC, LVS, levels) but the two below.
 - The whole flow from a clean checkout: `.ci/run` on a fresh clone with an
-  empty HOME passed in 15 minutes. `make signoff` from a fresh clone
-  rebuilt the tile and gave SIGNOFF PASS on it, record compared; its top
-  half had reached global routing when these figures were committed, so a
-  whole `make signoff` run is still to finish once. The top's figures come
-  from the same steps run one by one.
+  empty HOME passed in 15 minutes, and `make signoff THREADS=14` on a fresh
+  clone of `e7392c4` rebuilt the tile and the top to GDS, gave SIGNOFF PASS
+  on the tile and SIGNOFF OPEN on the top (only the two items below), ran
+  every own check with a pass, and ended with exit status 0 in 100 minutes
+  (run `2026-12-20-make-signoff`).
 
 Open (the first item is in `signoff/pending`):
 - The tile's bounding box covers the notch, so the sign-off command's
   placement and macro overlap checks report the notch contents; the
-  project's outline check (`make top-outline-check`) stands in and finds no
-  cell inside any L (`tool:` rows, tried again with sign-off 1.6d on the
-  final layout).
-- A whole `make signoff` run from a clean checkout has not finished once:
-  its tile half passed, and the top half was still running at this commit.
+  project's outline check (`make top-outline-final`, part of
+  `make signoff`) stands in and finds no cell inside any L (`tool:` rows,
+  tried again with sign-off 1.6d in run `2026-12-20-make-signoff`).
 - Two of the top's mutants survive, one in each draw, both in lookup
   engine 2 (`address_lookup_q` stuck at 1, and its reset value stuck at 1).
-  Either holds the engine's result valid high from the third edge after its own
-  reset register releases. Tile 3 reads that signal only for a data packet, which
-  always sends a lookup, and for a read of table 2, which always sends a
-  read, so no stimulus that the interface allows shows them at a port. A
+  Either holds the engine's result valid high from the third edge after
+  its own reset register releases. Tile 3 reads that signal only for a
+  data packet, which always sends a lookup, and for a read of table 2,
+  which always sends a read, so no stimulus that the interface allows
+  shows them at a port. A
   differential simulation of the mutated and the original top, 100,000
   cycles with random resets for each of four seeds (a scratch bench, not
   committed), found no difference at any port. The bars are met; this is
