@@ -62,6 +62,10 @@ export SIM_RUN
 # own and a reserve for routing, and on the clock slew at the registers (ps).
 ROUTER_CTS_ARGS = -max_skew 30 -max_sink_slew 80
 
+# The router's hold repair otherwise also pads ends that meet the margin
+# narrowly, which took up to 20 ps of setup from the tile's input paths.
+ROUTER_HOLD_ARGS = -hold_missed_only
+
 # A session of the router for the checks across the levels (flat timing,
 # drop analysis): $(call check_run,THREADS) SCRIPT, or $(CHECK_RUN) SCRIPT
 # with two threads, for sessions that run side by side.
