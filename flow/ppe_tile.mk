@@ -55,9 +55,10 @@ tile-place: $(TILE)/9_placed.odb
 TILE_REPAIR_CORNERS := SS FF
 TILE_SETUP_MARGIN := 10
 TILE_HOLD_MARGIN := 8
+TILE_ECO_SETUP_MARGIN := 50
 
 TILE_LATE_ENV = $(TILE_ENV) TILE_CORNERS="$(TILE_REPAIR_CORNERS)" TILE_SETUP_MARGIN=$(TILE_SETUP_MARGIN) \
-  TILE_HOLD_MARGIN=$(TILE_HOLD_MARGIN) ROUTER_CTS_ARGS="$(ROUTER_CTS_ARGS)"
+  TILE_HOLD_MARGIN=$(TILE_HOLD_MARGIN) TILE_ECO_SETUP_MARGIN=$(TILE_ECO_SETUP_MARGIN) ROUTER_CTS_ARGS="$(ROUTER_CTS_ARGS)" ROUTER_HOLD_ARGS="$(ROUTER_HOLD_ARGS)"
 
 # The stages from the clock tree on are stamped by the settings that they
 # read, kept in a file of their own, rather than by this whole file, so that
@@ -79,11 +80,20 @@ $(eval $(call tile_late_stage,10_cts,cts,9_placed.odb))
 $(eval $(call tile_late_stage,11_groute,groute,10_cts.odb,TILE_TREE_BUILT=1))
 $(eval $(call tile_late_stage,12_route,route,11_groute.odb,TILE_TREE_BUILT=1))
 
+# extraction of the routed tile, then the ECO on its wires
+STAMP_tile_route_spef = flow/tile/load.tcl flow/tile/extract.tcl $(TILE)/late_settings.txt $(TILE)/12_route.odb
+$(BUILD)/stamps/tile_route_spef.md5: | $(TILE)/12_route.odb $(TILE)/late_settings.txt
+$(TILE)/12_route.spef: $(BUILD)/stamps/tile_route_spef.md5
+	$(TILE_LATE_ENV) TILE_TREE_BUILT=1 TILE_FROM=12_route $(PNR_RUN) flow/tile/extract.tcl > $(TILE)/12_route_spef.log 2>&1 || { tail -20 $(TILE)/12_route_spef.log; exit 1; }
+$(eval $(call tile_late_stage,12_eco,eco,12_route.odb,TILE_TREE_BUILT=1))
+STAMP_tile_12_eco += $(TILE)/12_route.spef
+$(BUILD)/stamps/tile_12_eco.md5: | $(TILE)/12_route.spef
+
 # The final stage writes the database, DEF, netlist, abstract and SPEF.
-STAMP_tile_final = flow/tile/load.tcl flow/tile/reports.tcl flow/tile/final.tcl $(TILE_SDC) $(TILE)/late_settings.txt $(TILE)/12_route.odb
-$(BUILD)/stamps/tile_final.md5: | $(TILE)/12_route.odb $(TILE)/late_settings.txt
+STAMP_tile_final = flow/tile/load.tcl flow/tile/reports.tcl flow/tile/final.tcl $(TILE_SDC) $(TILE)/late_settings.txt $(TILE)/12_eco.odb
+$(BUILD)/stamps/tile_final.md5: | $(TILE)/12_eco.odb $(TILE)/late_settings.txt
 $(TILE)/final.odb: $(BUILD)/stamps/tile_final.md5
-	$(TILE_LATE_ENV) TILE_TREE_BUILT=1 TILE_FROM=12_route $(PNR_RUN) flow/tile/final.tcl > $(TILE)/final.log 2>&1 || { tail -20 $(TILE)/final.log; exit 1; }
+	$(TILE_LATE_ENV) TILE_TREE_BUILT=1 TILE_FROM=12_eco $(PNR_RUN) flow/tile/final.tcl > $(TILE)/final.log 2>&1 || { tail -20 $(TILE)/final.log; exit 1; }
 	@echo "tile: final done"
 $(TILE)/final.def $(TILE)/ppe_tile.v $(TILE)/ppe_tile.spef $(TILE)/ppe_tile.lef: $(TILE)/final.odb
 
@@ -124,10 +134,11 @@ tile-insertion: $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE)/ppe_tile_$(corner)
 	python3 scripts/clock_insertion.py $^
 	@grep -h "mean clock arrival" $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE)/views/latency_$(corner).txt)
 
-.PHONY: tile-cts tile-groute tile-route tile-final tile-gds tile-views tile-insertion
+.PHONY: tile-cts tile-groute tile-route tile-eco tile-final tile-gds tile-views tile-insertion
 tile-cts: $(TILE)/10_cts.odb
 tile-groute: $(TILE)/11_groute.odb
 tile-route: $(TILE)/12_route.odb
+tile-eco: $(TILE)/12_eco.odb
 tile-final: $(TILE)/final.odb
 tile-views: $(TILE)/ppe_tile.lef $(TILE)/ppe_tile.v $(TILE)/ppe_tile.spef $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE)/ppe_tile_$(corner).lib)
 

@@ -33,7 +33,7 @@ free_scan_enable
 # timing, using the kit's hold buffers for the input padding.
 repair_timing -setup -setup_margin $::env(TILE_SETUP_MARGIN)
 unset_dont_use {HB*xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin $::env(TILE_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(TILE_HOLD_MARGIN) {*}$::env(ROUTER_HOLD_ARGS)
 set_dont_use {HB*xp67_ASAP7_75t_L}
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement

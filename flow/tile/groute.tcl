@@ -18,15 +18,12 @@ global_route -congestion_report_file $reports/11_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage 11_routed
 
-# Repair on the routes with scan_en free, as after the tree, and route the
-# changed nets again.
+# Repair setup on the routes with scan_en free, as after the tree, and route
+# the changed nets again. Hold waits for the extracted wires of the ECO.
 global_route -start_incremental
 free_scan_enable
 repair_design
 repair_timing -setup -setup_margin $::env(TILE_SETUP_MARGIN)
-unset_dont_use {HB*xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin $::env(TILE_HOLD_MARGIN)
-set_dont_use {HB*xp67_ASAP7_75t_L}
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
