@@ -174,7 +174,10 @@ has been run on the design as it stands.
        its cause where it has one.
      - ``scripts/hold_cells.tcl`` on the routed tile, before and after.
      - done: the scan hops were the largest class, from the stitch; 4,969
-       to 2,570 hold cells (record 2026-12-20-tile-hold-classes)
+       to 2,570 hold cells (record 2026-12-20-tile-hold-classes). The input
+       class was then found padded beyond its need by the repair itself,
+       which now pads only misses and waits for the extracted routes: 1,605
+       hold cells (record 2026-12-21-tile-hold-eco)
    * - H3
      - The top had no abstract, timing view or stand-alone constraints, and
        its SDC sources the sign-off command's Tcl by its install path.

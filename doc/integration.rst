@@ -53,8 +53,8 @@ written again when the content of a layout file that it comes from changes,
 and you can make a single one by its path, such as
 ``make build/views/ppe_top.lef``.
 
-The results below are from ``make views-check`` on the layouts of commit
-``0a2e8dc``'s flow, the release layouts (record 2026-12-20-release-signoff).
+The results below are from ``make views-check`` on the layouts of record
+2026-12-21-eco-layouts-signoff.
 
 ========  ==========================================  =========================================
 View      Files                                       Written by
@@ -141,21 +141,24 @@ or ``out_*``; it is shown, not judged.
 =======  ===================  =========  =========  =========  ==========
 Corner   Worst slack (func)   Views      Model      Flat       Flat run
 =======  ===================  =========  =========  =========  ==========
-SS       ``in_*`` setup       150.0 ps   149.8 ps   150.0 ps   \-
-SS       ``in_*`` hold        68.4 ps    68.0 ps    68.3 ps    \-
-SS       ``out_*`` setup      249.3 ps   249.0 ps   249.2 ps   312.3 ps
-SS       ``out_*`` hold       18.2 ps    18.0 ps    18.2 ps    11.0 ps
-FF       ``in_*`` setup       287.5 ps   287.6 ps   287.5 ps   \-
-FF       ``in_*`` hold        24.5 ps    24.4 ps    24.5 ps    38.1 ps
-FF       ``out_*`` setup      364.2 ps   364.1 ps   364.2 ps   408.7 ps
-FF       ``out_*`` hold       3.8 ps     3.9 ps     3.8 ps     18.2 ps
+SS       ``in_*`` setup       152.9 ps   153.1 ps   152.9 ps   \-
+SS       ``in_*`` hold        68.0 ps    67.7 ps    68.0 ps    \-
+SS       ``out_*`` setup      241.5 ps   241.3 ps   241.4 ps   271.7 ps
+SS       ``out_*`` hold       23.5 ps    23.7 ps    23.6 ps    -9.1 ps
+FF       ``in_*`` setup       288.4 ps   288.5 ps   288.4 ps   \-
+FF       ``in_*`` hold        21.2 ps    21.1 ps    21.2 ps    31.8 ps
+FF       ``out_*`` setup      360.7 ps   360.6 ps   360.6 ps   373.6 ps
+FF       ``out_*`` hold       5.6 ps     5.6 ps     5.6 ps     -5.1 ps
 =======  ===================  =========  =========  =========  ==========
 
-Under the project's constraints the timer gives back the clock path that
-the reference register shares with a port register, which it cannot do for
-the plain numbers, so the stand-alone SDC reads up to 14 ps less hold at FF
-and is the stricter of the two. The shift mode gives the same hold figures
-and over 4.2 ns of setup.
+The flat run counts the budgets from the register nearest the mean arrival
+of all 72,214 registers, tiles included. That register lies in a tile, is
+clocked later than the top's own registers and shares little of their clock
+path (4.8 ps given back at SS), so the flat run reads the output hold 10 to
+33 ps below the stand-alone SDC. The budgets that you are given
+count from the top's own registers (table below), as the stand-alone SDC and
+the sign-off command count them, and they are met. The shift mode gives the
+same hold figures and over 4.2 ns of setup.
 
 Clocking of the neighbours
 --------------------------

@@ -107,30 +107,30 @@ beyond the last strap shows as a hot edge. In the top map the VDD drop rises
 toward the north edge and the VSS drop toward the south edge, away from each
 rail's bump row, and the SRAMs stand out as loads at the notch.
 
-The maps of the routed layouts of record ``2026-12-20-spine-signoff`` are
+The maps of the routed layouts of record ``2026-12-21-eco-layouts-signoff`` are
 committed in ``doc/images/ir/``. They are generated files: ``make ir-maps``
 writes them again with ``scripts/ir_maps.py`` into ``build/ir/routed/maps``.
 
 Figures of the routed layouts
 -----------------------------
 
-``make ir-maps`` on the layouts of record ``2026-12-20-spine-signoff``, at
-1.25 times the workload's power (tile 26.85 mW from its sign-off run, the
-top's own cells 18.0 mW at default activity, 8 mW per SRAM):
+``make ir-maps`` on the layouts of record ``2026-12-21-eco-layouts-signoff``, at
+1.25 times the workload's power (tile 26.73 mW from its sign-off run, the
+top's own cells 17.97 mW at default activity, 8 mW per SRAM):
 
 =======================  ============  ============  ============
 Row                      VDD (%)       VSS (%)       Limit (%)
 =======================  ============  ============  ============
-``ppe_tile`` alone       0.365         0.299         0.5
-top's cells and SRAMs    0.876         0.799         2.5
-top's share at a tile    0.462 to      1.133 to      2.5
-                         0.537         1.186
-tile instance, bump to   0.721 to      1.311 to      3.0
-rail                     0.780         1.371
+``ppe_tile`` alone       0.280         0.276         0.5
+top's cells and SRAMs    0.875         0.793         2.5
+top's share at a tile    0.459 to      1.130 to      2.5
+                         0.537         1.189
+tile instance, bump to   0.729 to      1.281 to      3.0
+rail                     0.795         1.331
 =======================  ============  ============  ============
 
 The worst instance is ``g_column[3].u_tile`` on VDD and
-``g_column[4].u_tile`` on VSS; every instance lies within 0.06 points of the
+``g_column[4].u_tile`` on VSS; every instance lies within 0.07 points of the
 others, since all see the same bumps. The SRAM terminals' figure rests on the
 project's abstract of the SRAM and is an estimate.
 

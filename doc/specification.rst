@@ -244,7 +244,10 @@ swapped in after synthesis and stitched after global placement. The tile
 stitches each clock gate's flip-flops together, walking the gates from west
 to east, because a scan hop between two gates' trees shares only the trunk
 and needed a hold cell on 2,081 of 3,035 such hops (record
-2026-12-20-tile-hold-classes).
+2026-12-20-tile-hold-classes). The tile's clock gates take ``scan_en`` on a
+branch of their own. They are clocked about 110 ps ahead of the registers and
+their test enable needs about 85 ps of setup, while the registers' SE pins
+are padded for the 40 ps input hold budget, so one net could not serve both.
 Each tile has eight chains, and every chain ``k`` at the top passes tiles 0
 to 7 in order. The top's own flip-flops are shared so that no chain crosses
 the strip twice: chains 0 to 3 run from their ports through their own
@@ -350,6 +353,15 @@ only. Every input of the tile therefore carries a fast-corner hold budget: its
 minimum input delay is -40 ps, which covers about 25 ps of skew between
 neighbouring tiles plus 5% variation on the top's branches, and the tile meets
 it with its own delay cells. Outputs have a minimum output delay of 0.
+
+The tile's hold cells are placed in two steps. After the clock tree, on
+placement's estimate, only the endpoints that miss the hold margin are
+padded. The rest is padded by an ECO on the extracted, routed tile, which
+keeps the port buffers as they are. When the padding was set on the global
+routes instead, a port buffer turned into a weak hold cell on its long wire
+was estimated about 13 ps short, and the input paths lost up to 35 ps of
+setup to padding that the extraction did not need (record
+2026-12-21-tile-hold-eco).
 
 =====================  ===========  ===========  ===========
 Tile port              Max delay    Min delay    Mode

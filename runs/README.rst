@@ -254,3 +254,22 @@ stage was not reached or the figure does not apply.
      - \-
      - 0 router markers; tile deck passes
      - same DEF as 2026-12-20-spine-signoff
+   * - 2026-12-21-tile-hold-eco
+     - 0fd966f
+     - tile to GDS, whole sign-off with --record: SIGNOFF PASS, 27 passed
+     - +14.4 (shift), +63.7 (func), SS
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0 router markers; deck passes
+     - 4,522.2 cell um2
+   * - 2026-12-21-eco-layouts-signoff
+     - 0fd966f
+     - both levels to GDS; tile SIGNOFF PASS, top's recorded groups (top
+       open on placement:legal, a tool item); own checks pass
+     - +129.6 top, +55.7 flat (SS)
+     - 0
+     - +9.6 top, +7.6 flat (FF)
+     - \-
+     - 0 router markers at both levels
+     - 4,522.2 tile, 3,756.9 top cell um2
