@@ -172,17 +172,17 @@ The port budgets count from the mean clock arrival of all the top's
 registers, which the register nearest to it stands for at every corner. You
 must clock the parser's output registers and the traffic manager's input
 registers at this arrival, measured from the ``clk`` pin. The first two
-columns are from the top's sign-off run (record 2026-12-20-spine-signoff),
+columns are from the top's sign-off run (record 2026-12-21-release-1.0),
 the third from the flow's own extraction:
 
 =======  ================  =====================  =================================
 Corner   Mean arrival,     Largest port register  Port registers, mean
          all registers     off that mean          (ingress and egress)
 =======  ================  =====================  =================================
-SS       550 ps            36 ps (the ingress,    533 ps
+SS       551 ps            34 ps (the ingress,    535 ps
                            early; bar 44 ps)
-TT       423 ps            27 ps                  411 ps
-FF       349 ps            22 ps                  340 ps
+TT       423 ps            25 ps                  412 ps
+FF       350 ps            20 ps                  341 ps
 =======  ================  =====================  =================================
 
 The ingress registers are clocked ahead of the rest by design, to spare

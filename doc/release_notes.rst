@@ -1,33 +1,29 @@
 Release notes
 =============
 
-Release 1.0 of Glandon-PPE will be the commit on which a whole ``make
-signoff`` from a clean clone, with the lock beside it, and ``signoff run
---release`` on each level have run and been recorded. That has not yet
-happened: a clean clone of commit ``931ed2d`` rebuilt both levels to the
-same layouts as the working checkout and signed off the tile, and was
-stopped in the top's sign-off for time, and ``signoff run --release``
-gave SIGNOFF PASS on the tile and failed on the top's two ``tool:`` items,
-as it must while they are open, before it was stopped (record
-2026-12-20-clean-clone-signoff). Until then the candidate is the head of
-``main``, whose layouts are those of commit ``86d62ae``'s flow and whose
-figures are in record 2026-12-20-spine-signoff. ``make signoff`` rebuilds
-both levels from the checkout to GDS and runs the sign-off command and the
-project's own checks, and ``make views`` writes the hand-off views into
-``build/views`` (integration notes, Hand-off views).
+Release 1.0 of Glandon-PPE is commit ``1270f63``. On a clean clone of that
+commit, placed beside the lock, ``make signoff`` rebuilt both levels from
+synthesis to GDS, ran the sign-off command on each with the lock and the
+record compared, and ran every one of the project's own checks, with exit 0
+in 119 minutes. ``signoff run --release`` then ran on each level (record
+2026-12-21-release-1.0). Later commits change records and documents only.
+``make views`` writes the hand-off views into ``build/views`` (integration
+notes, Hand-off views).
 
 What is signed off
 ------------------
 
 ``ppe_tile`` is signed off: its whole sign-off run gives SIGNOFF PASS with
-the lock compared, 27 checks passing, among them timing at SS, TT and FF in
+the lock and the record compared, 28 checks passing, and so does its run
+under the release bars. Among the checks are timing at SS, TT and FF in
 both modes with extracted parasitics, equivalence, gate simulation of the
 testbench on the routed netlist, coverage, mutants, drop, DRC and LVS.
 
 ``ppe_top`` is not signed off, and so neither is the hierarchy. Its whole
-run gives SIGNOFF OPEN: every check passes but the two that the sign-off
-command cannot judge on a block placed with an L-shaped tile (see below).
-The project's outline check stands in for both and passes.
+run gives SIGNOFF OPEN, 29 checks passing: every check passes but the two
+that the sign-off command cannot judge on a block placed with an L-shaped
+tile (see below), which fail under the release bars. The project's outline
+check stands in for both and passes.
 
 The project's own checks pass on these layouts: the four-state check
 on the RTL and on both routed netlists, the latency check, scan shift of
@@ -62,15 +58,23 @@ SRAM figures are estimates             The SRAM is the kit's ``fakeram_256x128``
 Tile aspect 1.56:1                     A 2:1 L of the same area needs a step that is not a
                                        whole number of bump pitches (specification,
                                        Floorplan).
-Tile setup margin                      +25.5 ps functional and +9.4 ps shift at SS, lower
-                                       than before the scan stitch by clock gate, because the
-                                       repair pads the input ports on the global routes'
-                                       estimate (record 2026-12-20-tile-hold-classes).
+Three margins below the layouts        The tile's shift setup (+14.4 ps), the tile's hold at
+before the closure work                FF (+5.8 ps) and the top's hold at FF (+9.6 ps) meet
+                                       their limits but are below the +22.7, +6.2 and
+                                       +11.3 ps of the layouts before the designed spine and
+                                       the new stitch. The tile's ``scan_en`` serves the clock
+                                       gates and the microcode stores' SE pins within one
+                                       budget, and both hold margins are what the repairs
+                                       leave after sign-off's extraction (records
+                                       2026-12-21-tile-hold-eco,
+                                       2026-12-21-eco-layouts-signoff).
 Chip-level boundary hold               Between the block and its neighbours the whole of
                                        both clock trees is uncommon path; time the boundary
                                        flat at chip level (integration notes, Clocking of
                                        the neighbours).
-Stand-alone SDC                        Up to 14 ps stricter on hold at FF than the project's
-                                       own constraints, which credit the clock path that the
-                                       reference register shares with a port register.
+Flat output hold                       Read flat with the sign-off constraints, whose
+                                       reference is then a tile register, the output hold
+                                       reads -9.1 ps at SS. The block's budgets count from
+                                       the top's own registers and are met (integration
+                                       notes, Hand-off views).
 =====================================  ======================================================

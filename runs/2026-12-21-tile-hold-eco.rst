@@ -109,7 +109,7 @@ Hold cells (added + resized)             2,570 (2,037 +      1,605 (1,600 + 5)
                                          533)
 Tile inputs / scan hops / across         1,946 / 47 / 577    1,350 / 4 / 251
 clock groups
-Hold cell area                           --                  149.8 um2
+Hold cell area                           \-                  149.8 um2
 Routed cells, taps and fill aside        26,440              26,183
 Cell area (sign-off)                     4,533.5 um2         4,522.2 um2
 Power at the workload (clock)            26.85 mW (4.64)     26.73 mW (4.53)

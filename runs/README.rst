@@ -273,3 +273,15 @@ stage was not reached or the figure does not apply.
      - \-
      - 0 router markers at both levels
      - 4,522.2 tile, 3,756.9 top cell um2
+   * - 2026-12-21-release-1.0
+     - 1270f63
+     - make signoff from a clean clone beside the lock, exit 0 in 119 min
+       (tile SIGNOFF PASS; top SIGNOFF OPEN on its two tool items; own
+       checks pass); --release: tile SIGNOFF PASS, top FAIL on the two tool
+       items alone
+     - +14.4 tile (shift), +129.6 top (SS)
+     - 0
+     - +5.8 tile, +9.6 top (FF)
+     - \-
+     - 0 router markers; both decks pass
+     - same DEFs as 2026-12-21-eco-layouts-signoff

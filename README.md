@@ -13,62 +13,59 @@ hardened tiles (`ppe_tile`, two stages each) in one row, plus a top level
 
 *The routed tile (140 x 89.91 um, notch 105 x 45.63 um), one signal or
 clock net in 16 drawn, from `make pictures` on the layouts of commit
-`86d62ae`.*
+`0fd966f`.*
 
-**Status: not signed off.** The tile is signed off: its whole sign-off run gives
-SIGNOFF PASS with the lock compared (record `2026-12-20-spine-signoff`).
-The top's whole run gives SIGNOFF OPEN: 28 checks pass,
-including DRC, LVS, drop, timing at SS and FF in both modes, clocks and the
-tile's level, and only the two items that the sign-off command cannot judge
-on an L-shaped block stay open. The hierarchy is therefore not signed off.
-Every open item is in `signoff/pending` and in the list below. The figures
-come from the runs named in the table, each recorded in `runs/`, on the
-layouts that commit `86d62ae`'s flow builds; later commits change records
-and documents only.
-
-Release 1.0 is not yet declared: a clean clone of commit `931ed2d`
-rebuilt both levels to the same layouts and signed off the tile with the
-lock and the record compared, but was stopped in the top's sign-off for
-time (record `2026-12-20-clean-clone-signoff`). `signoff run --release`
-gives SIGNOFF PASS on the tile; on the top it fails on the two `tool:`
-items, as it must while they are open, and was stopped before its verdict. The release notes
-(`doc/release_notes.rst`) list what is signed off and every known limit.
+**Release 1.0 is commit `1270f63`. The hierarchy is not signed off.** The
+tile is signed off: its whole sign-off run gives SIGNOFF PASS with the lock
+and the record compared, and so does `signoff run --release`. The top's
+whole run gives SIGNOFF OPEN: 29 checks pass, among them DRC, LVS, drop,
+timing at SS, TT and FF in both modes, clocks, mutants and the tile's level,
+and only the two items that the sign-off command cannot judge on a block
+placed with an L-shaped tile stay open (`tool:` rows in `signoff/pending`,
+with the project's outline check standing in). Under `--release` those two
+items fail, as they must while they are open. A whole `make signoff` on a
+clean clone of `1270f63`, with the lock beside it, rebuilt both levels to
+the same layouts, gave these verdicts and passed every one of the
+project's own checks in 119 minutes (record `2026-12-21-release-1.0`). The
+release notes (`doc/release_notes.rst`) list what is signed off and every
+known limit.
 
 ## Targets and results
 
 Figures marked *estimate* rest on the SRAM's typical-only timing view or on
-the project's own abstract of the SRAM.
+the project's own abstract of the SRAM. The layouts are those that commit
+`0fd966f`'s flow builds; later commits change records and documents only.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock, tile | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | setup +25.5 ps func, +9.4 ps shift at SS (sign-off, extracted) | `2026-12-20-spine-signoff` |
-| Hold, tile | SS and FF, 8 ps uncertainty | +6.3 ps at FF, +27.5 ps at SS | `2026-12-20-spine-signoff` |
-| Clock, top | as above | setup +109.9 ps func, +884.6 ps shift at SS (sign-off, extracted; SRAM paths estimates) | `2026-12-20-spine-signoff` |
-| Hold, top | as above | +11.4 ps at FF, +22.9 ps at SS | `2026-12-20-spine-signoff` |
-| Flat timing | both netlists, each copy's SPEF, both modes | setup +28.4 ps at SS, hold +8.8 ps at FF; headers between tiles +52.7 ps hold, results into tiles +53.1 ps at FF | `make flat-timing`, `2026-12-20-spine-signoff` |
-| Clock arrival and skew | (no limit; the port budgets count from the mean) | tile: 210 ps into its registers at SS, 18 ps skew; top: mean of all registers 550 / 423 / 349 ps at SS / TT / FF from the `clk` pin (was 823 / 627 / 512), port registers within 36.1 ps at SS, 26.9 at TT and 21.8 at FF of it (bar 44.5 ps) | `2026-12-20-spine-signoff`, integration notes |
-| Clock structure, top | designed from the floorplan | `clk` at the middle of the north edge, spine of 5 buffers to each tap, 8 to 15 levels to the registers (was 15 to 21), 1,098 clock buffers | `2026-12-20-top-clock-spine` |
-| Hold cells | (no limit) | tile 2,570 (was 4,969), top 5,540 (was 9,643) | `2026-12-20-tile-hold-classes`, `2026-12-20-spine-signoff` |
-| Power at the workload | (no limit; input to the drop budget) | tile 26.85 mW (clock 4.64 mW); whole top 325.0 mW at TT (clock 7.44 mW) with eight tiles and 8 mW per SRAM (estimate) | sign-off runs |
+| Clock, tile | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | setup +63.7 ps func, +14.4 ps shift at SS (sign-off, extracted) | `2026-12-21-tile-hold-eco` |
+| Hold, tile | SS and FF, 8 ps uncertainty | +5.8 ps at FF, +26.5 ps at SS | `2026-12-21-tile-hold-eco` |
+| Clock, top | as above | setup +129.6 ps func, +884.7 ps shift at SS (sign-off, extracted; SRAM paths estimates) | `2026-12-21-eco-layouts-signoff` |
+| Hold, top | as above | +9.6 ps at FF, +22.9 ps at SS | `2026-12-21-eco-layouts-signoff` |
+| Flat timing | both netlists, each copy's SPEF, both modes | setup +55.7 ps at SS, hold +7.6 ps at FF | `make flat-timing`, `2026-12-21-eco-layouts-signoff` |
+| Clock arrival and skew | (no limit; the port budgets count from the mean) | tile: 203 ps into its registers at SS, 19.5 ps skew; top: mean of all registers 551 / 423 / 350 ps at SS / TT / FF from the `clk` pin (823 / 627 / 512 with the first tree), port registers within 33.6 ps at SS of it (bar 44.5 ps) | `2026-12-21-tile-hold-eco`, `2026-12-21-release-1.0`, integration notes |
+| Clock structure, top | designed from the floorplan | `clk` at the middle of the north edge, spine of 5 buffers to each tap, 8 to 15 levels to the registers (15 to 21 with the first tree), 1,085 clock buffers | `2026-12-20-top-clock-spine`, `2026-12-21-eco-layouts-signoff` |
+| Hold cells | (no limit) | tile 1,605 (4,969 in the first routed tile), top 5,360 (9,643 with the first tree) | `2026-12-21-tile-hold-eco`, `2026-12-21-eco-layouts-signoff` |
+| Power at the workload | (no limit; input to the drop budget) | tile 26.73 mW (clock 4.53 mW); whole top 324.0 mW at TT (clock 7.45 mW) with eight tiles and 8 mW per SRAM (estimate) | sign-off runs |
 | Throughput | 1 header per cycle | 1.0 (`FIGURE headers_per_cycle`) | bench `workload` |
 | Stage occupancy | at most 6 cycles | 5 per stage, 6 in a tile's last stage | latency check |
 | Key to result | at most 7 cycles | 6 for every lookup | latency check |
-| Tile cells | about 22,000 | 21,385 synthesized; 26,440 routed with scan, clock, hold and port buffers, taps and fill aside (4,533.5 um2) | `2026-12-20-spine-signoff` |
-| Top cells | about 16,000 | 14,674 synthesized; 23,045 routed with clock, hold and port buffers, taps and fill aside | `2026-12-20-spine-signoff` |
-| Outline | frozen: tile 12,588 um2, top 130,000 um2 (specification's goals) | tile 12,587 um2 (140 x 89.91 um, notch 105 x 45.63 um), top 130,000 um2 (1,300 x 100 um) | `2026-12-20-spine-signoff` |
+| Tile cells | about 22,000 | 21,385 synthesized; 26,183 routed with scan, clock, hold and port buffers, taps and fill aside (4,522.2 um2) | `2026-12-21-tile-hold-eco` |
+| Top cells | about 16,000 | 14,674 synthesized; 22,758 routed with clock, hold and port buffers, taps and fill aside | `2026-12-21-eco-layouts-signoff` |
+| Outline | frozen: tile 12,588 um2, top 130,000 um2 (specification's goals) | tile 12,587 um2 (140 x 89.91 um, notch 105 x 45.63 um), top 130,000 um2 (1,300 x 100 um) | sign-off runs |
 | Tile starting utilization | 52% | 51.9% | `2026-12-20-tile-outline` |
-| SLVT share | at most 32% of cells | tile 3.2% (26,440 cells), top 0.8% (23,045 cells) | tile and top SLVT checks |
-| Tile routing layers | M1 to M6 | M1 to M6, 0 router markers, DRC deck passes | `2026-12-20-spine-signoff` |
-| Top routing layers | signals to M7, M8 and M9 power only | signals M2 to M7, 0 router markers, DRC deck passes | `2026-12-20-spine-signoff` |
+| SLVT share | at most 32% of cells | tile 3.6% of 26,183 routed cells, top 0.6% of 22,774 | tile and top SLVT checks |
+| Tile routing layers | M1 to M6 | M1 to M6, 0 router markers, DRC deck passes | `2026-12-21-tile-hold-eco` |
+| Top routing layers | signals to M7, M8 and M9 power only | signals M2 to M7, 0 router markers, DRC deck passes | `2026-12-21-release-1.0` |
 | Channels | at most 12 um | 10 um (150 um step, 140 um tile) | specification |
-| Static drop, tile (sign-off) | 0.4% at 1.0 x (0.5% of the 3% at 1.25 x) | VDD 0.224%, VSS 0.190% | `2026-12-20-spine-signoff` |
-| Static drop, top (sign-off) | 2.0% at 1.0 x (2.5% at 1.25 x) | VDD 1.70% (11.9 mV at an SRAM, estimate), VSS 1.00% | `2026-12-20-spine-signoff` |
-| Drop maps, every instance | 3% per rail at 1.25 x peak | worst instance 0.780% VDD, 1.371% VSS; tile alone 0.365% and 0.299% against its 0.5% share; top's cells and SRAMs 0.876% and 0.799% (estimate at the SRAMs) | `make ir-maps`, maps in `doc/images/ir/` |
-| Bumps | (no limit) | 26 per rail, 530.0 mA per rail at 1.25 x; worst bump 23.3 mA (VDD) and 22.9 mA (VSS) | `make ir-maps`, `doc/power_grid.rst` |
+| Static drop, tile (sign-off) | 0.4% at 1.0 x (0.5% of the 3% at 1.25 x) | VDD 0.189%, VSS 0.190% | `2026-12-21-tile-hold-eco` |
+| Static drop, top (sign-off) | 2.0% at 1.0 x (2.5% at 1.25 x) | VDD 1.70% (11.9 mV at an SRAM, estimate), VSS 1.00% | `2026-12-21-release-1.0` |
+| Drop maps, every instance | 3% per rail at 1.25 x peak | worst instance 0.795% VDD, 1.331% VSS; tile alone 0.280% and 0.276% against its 0.5% share; top's cells and SRAMs 0.875% and 0.793% (estimate at the SRAMs) | `make ir-maps`, maps in `doc/images/ir/` |
+| Bumps | (no limit) | 26 per rail, 528.3 mA per rail at 1.25 x; worst bump 23.1 mA (VDD) and 22.8 mA (VSS) | `make ir-maps`, `doc/power_grid.rst` |
 | Scan | full scan, eight chains, 200 MHz shift | eight chains of the routed tile and of the routed top shifted in simulation; shift timing met at both levels | scan checks, sign-off |
 | Coverage, mutants | 90% lines and branches; sign-off's mutant bars | 100% lines and branches; tile 100% and 100%, top 29 of 30 and 19 of 20 | sign-off runs |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all of both levels in `build/views`; each read back, port timing of views, model and flat within 2 ps | `make views-check` |
-| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS; top SIGNOFF OPEN on the two `tool:` items alone | `2026-12-20-spine-signoff` |
+| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS (also under `--release`); top SIGNOFF OPEN on the two `tool:` items alone, which fail under `--release` | `2026-12-21-release-1.0` |
 
 ## What is closed and what is open
 
@@ -88,26 +85,35 @@ Closed, each with its run or check:
 - Top clock designed from the floorplan: `clk` at the middle of the north
   edge, a binary spine in the north margin with a tap per column and one
   each for the ingress and the egress, local trees below the taps and delay
-  chains set on the global routes against the tiles' own insertion. The port
-  registers now sit at 533 ps at SS and 340 ps at FF (were 821 and 514), and
-  the top has 43% fewer hold cells (record `2026-12-20-top-clock-spine`).
-- Tile hold cells counted by endpoint class and the largest class (scan
-  hops) fixed at its cause, the scan stitch: 2,570 hold cells (were 4,969;
-  record `2026-12-20-tile-hold-classes`).
+  chains set on the global routes against the tiles' own insertion (record
+  `2026-12-20-top-clock-spine`).
+- Tile hold cells counted by endpoint class and fixed at their causes: the
+  scan stitch keeps each clock gate's flip-flops together, and the hold
+  repair pads only endpoints that miss its margin, after the tree and then in
+  an ECO on the extracted routes, with the port buffers kept. 1,605 hold
+  cells (4,969 in the first routed tile), and the tile's functional setup
+  margin rose to +63.7 ps (records `2026-12-20-tile-hold-classes`,
+  `2026-12-21-tile-hold-eco`).
+- The tile's clock gates take `scan_en` on a branch of their own.
 - Tile from RTL to GDS, signed off with the lock compared.
 - Top from RTL to GDS with the spine, an ECO stage on the routed database,
   and every check of sign-off passing but the two below.
 - Hand-off views of both levels in one target, each read back
   (`make views`, `make views-check`; integration notes, Hand-off views).
+- Release 1.0: `make signoff` on a clean clone of commit `1270f63` with the
+  lock beside it ended with exit 0 in 119 minutes, with the verdicts above,
+  and `signoff run --release` ran on each level (record
+  `2026-12-21-release-1.0`).
 - `.ci/run` passed on a fresh clone of commit `931ed2d` with an empty HOME
-  in 14 minutes.
+  in 14 minutes; CI runs it on every landing.
 
 Open (the first item is in `signoff/pending`):
 - The tile's bounding box covers the notch, so the sign-off command's
   placement and macro overlap checks report the notch contents; the
   project's outline check (`make top-outline-final`, part of
   `make signoff`) stands in and finds no cell inside any L (`tool:` rows,
-  tried again with sign-off 1.6d on these layouts).
+  tried again with sign-off 1.6d on these layouts). The hierarchy is
+  therefore not signed off.
 - Two of the top's mutants survive, both in lookup engine 2
   (`address_lookup_q` stuck at 1, and its reset value stuck at 1). Either
   holds the engine's result valid high from the third edge after its own
@@ -117,15 +123,16 @@ Open (the first item is in `signoff/pending`):
   differential simulation of the mutated and the original top found no
   difference at any port. The bars are met; this is listed as a weakness of
   the testbench.
-- The tile's setup margin fell with the new stitch, from +43.4 to +25.5 ps
-  (functional) and from +22.7 to +9.4 ps (shift) at SS, and flat setup from
-  +37.1 to +28.4 ps. The loss is in the input ports' padding, which the
-  repair sets on the global routes' estimate; record
-  `2026-12-20-tile-hold-classes` gives the paths and a draw of three seeds.
-- Release 1.0: a whole `make signoff` from a clean clone of the release
-  commit with the lock beside it, and the top's `signoff run --release`, have
-  still to run to their end (the top's `--release` run fails while the two
-  `tool:` rows are open).
+- Three margins are below those of the layouts before the closure work,
+  though each meets its limit: the tile's shift setup (+14.4 ps against
+  +22.7), the tile's hold at FF (+5.8 against +6.2) and the top's hold at FF
+  (+9.6 against +11.3). Every setup margin, flat setup (+55.7 against +37.1)
+  and flat hold (+7.6 against +6.9) are better. Records
+  `2026-12-21-tile-hold-eco` and `2026-12-21-eco-layouts-signoff` give the
+  paths and causes.
+- Read flat with the sign-off constraints, the output hold reads -9.1 ps at
+  SS; this figure is not a budget of the block (integration notes,
+  Hand-off views).
 
 ## Using the repository
 
