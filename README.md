@@ -104,7 +104,7 @@ Closed, each with its run or check:
   lock beside it ended with exit 0 in 119 minutes, with the verdicts above,
   and `signoff run --release` ran on each level (record
   `2026-12-21-release-1.0`).
-- `.ci/run` passed on a fresh clone of commit `931ed2d` with an empty HOME
+- `.ci/run` passed on a fresh clone of commit `c85ab85` with an empty HOME
   in 14 minutes; CI runs it on every landing.
 
 Open (the first item is in `signoff/pending`):
