@@ -285,3 +285,13 @@ stage was not reached or the figure does not apply.
      - \-
      - 0 router markers; both decks pass
      - same DEFs as 2026-12-21-eco-layouts-signoff
+   * - 2026-12-21-top-hold-margin-trial
+     - scratch trial on 546fabe
+     - top from its tree to GDS at hold margins of 6 and 7 ps, sign-off's
+       slack group; not taken into the flow
+     - +125.8 (margin 7, SS)
+     - 0
+     - +12.3 (margin 7, FF)
+     - \-
+     - \-
+     - \-

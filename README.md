@@ -129,7 +129,9 @@ Open (the first item is in `signoff/pending`):
   (+9.6 against +11.3). Every setup margin, flat setup (+55.7 against +37.1)
   and flat hold (+7.6 against +6.9) are better. Records
   `2026-12-21-tile-hold-eco` and `2026-12-21-eco-layouts-signoff` give the
-  paths and causes.
+  paths and causes. A trial with the top's hold margin at 7 ps gave +12.3 ps
+  at FF for about 1,000 more hold cells; it is not in the release
+  (record `2026-12-21-top-hold-margin-trial`).
 - Read flat with the sign-off constraints, the output hold reads -9.1 ps at
   SS; this figure is not a budget of the block (integration notes,
   Hand-off views).
