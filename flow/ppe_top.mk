@@ -120,7 +120,10 @@ top-bumps: signoff/ppe_top_bumps.toml
 # clock tree, routing and repair at both corners
 TOP_REPAIR_CORNERS := SS FF
 TOP_SETUP_MARGIN := 10
-TOP_HOLD_MARGIN := 5
+# The repairs pad every endpoint near the hold margin, twice this in the ECO,
+# not only those under it. Sign-off times the top's short paths 3 to 6 ps
+# faster at FF than the router does (record 2026-12-21-top-hold-repairs).
+TOP_HOLD_MARGIN := 7
 TOP_HOLD_BUFFER_PERCENT := 60
 TOP_SRAM_CLOCK_LEVELS := 3
 TOP_SPINE_SEGMENT := 150
