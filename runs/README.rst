@@ -295,3 +295,23 @@ stage was not reached or the figure does not apply.
      - \-
      - \-
      - \-
+   * - 2026-12-21-tile-margin-trials
+     - scratch trials on 890df32
+     - six tile builds to GDS, the flow's own final reports; none kept
+     - shift -78.9 to +11.1 in the flow's reports (release flow +23.0)
+     - \-
+     - +8.0 to +10.1 in the flow's reports (release flow +7.6)
+     - \-
+     - \-
+     - \-
+   * - 2026-12-21-top-hold-repairs
+     - bc06459
+     - top to GDS at hold margin 7, whole sign-off with --record: SIGNOFF
+       OPEN on the two tool items, 28 passed; own checks pass. Five trials
+       with only misses padded, sign-off's slack group, not kept
+     - +125.8 top, +55.7 flat (SS)
+     - 0
+     - +12.3 top, +7.6 flat (FF)
+     - \-
+     - 0 router markers; deck passes
+     - 3,821.4 top cell um2

@@ -19,16 +19,16 @@ ppe_top,bench_cycles,5391
 ppe_top,bench_headers_per_cycle,1
 ppe_top,bench_workload_end_ns,4794
 ppe_top,bench_workload_start_ns,2124
-ppe_top,cell_area_um2,3756.92
+ppe_top,cell_area_um2,3821.45
 ppe_top,core_area_um2,129870
 ppe_top,die_area_um2,130000
 ppe_top,excepted_endpoints,8
 ppe_top,exceptions,5
-ppe_top,hold_slack_ns,0.00959
+ppe_top,hold_slack_ns,0.012304
 ppe_top,max_delays_ns,0.889
 ppe_top,period_ns,0.889
-ppe_top,power_mw,324.01
-ppe_top,setup_slack_ns,0.129641
+ppe_top,power_mw,324.229
+ppe_top,setup_slack_ns,0.1258
 ppe_top,synth_cells,14674
 ppe_top,timed_endpoints,48023
-ppe_top,wire_length_um,414031
+ppe_top,wire_length_um,435246
