@@ -164,9 +164,9 @@ has been run on the design as it stands.
        local trees below them and delay chains set against the tiles'
        insertion (specification, Clocking).
      - Before-and-after at the global route and on the routed top.
-     - done: port registers at 535 ps at SS and 341 ps at FF, 5,360 hold
-       cells (records 2026-12-20-top-clock-spine,
-       2026-12-21-eco-layouts-signoff)
+     - done: port registers at 534 ps at SS and 340 ps at FF, 6,377 hold
+       cells at a hold margin that leaves +12.3 ps at FF (records
+       2026-12-20-top-clock-spine, 2026-12-21-top-hold-repairs)
    * - H2
      - The tile's hold class was closed by buffering: 4,794 hold cells in
        28,847 cells, without a count by cause.
@@ -220,8 +220,8 @@ has been run on the design as it stands.
      - None to the structure; the chains set every column's tiles within
        about 15 ps, and the paths are timed flat.
      - Flat timing at SS and FF, boundary groups.
-     - passes: headers between tiles +51.8 ps hold at FF (record
-       2026-12-21-eco-layouts-signoff)
+     - passes: headers between tiles +51.3 ps hold at FF (record
+       2026-12-21-top-hold-repairs)
    * - C3
      - The spine's layers and widths are left to the router, so its two
        halves can differ by up to 38 ps.

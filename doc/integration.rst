@@ -54,7 +54,7 @@ and you can make a single one by its path, such as
 ``make build/views/ppe_top.lef``.
 
 The results below are from ``make views-check`` on the layouts of record
-2026-12-21-eco-layouts-signoff.
+2026-12-21-top-hold-repairs.
 
 ========  ==========================================  =========================================
 View      Files                                       Written by
@@ -87,7 +87,7 @@ LEF       OpenROAD, after the kit's   both BLOCK at their outlines, signal pins 
 Liberty   OpenSTA, a file a session   cell, clock pin, and pins equal to the netlist's
                                       ports, at each corner
 Netlist   OpenSTA                     both link, the top with the tile's views
-SPEF      the name check, OpenSTA     26,790 and 28,998 instances, every name in the
+SPEF      the name check, OpenSTA     23,791 and 26,183 instances, every name in the
                                       netlist, every driven net annotated
 SDC       OpenSTA, the router         port timing below
 ========  ==========================  ===================================================
@@ -117,9 +117,9 @@ its tree.
 Corner   Reference (ps)   Input delay          Output delay
          early, late      (max, min)           (max, min)
 =======  ===============  ===================  =====================
-SS       512.7, 582.2     982.2, 512.7 ps      -157.7, -582.2 ps
-TT       393.3, 445.7     845.7, 393.3 ps      -38.3, -445.7 ps
-FF       323.7, 367.1     767.1, 323.7 ps      31.3, -367.1 ps
+SS       513.4, 583.3     983.3, 513.4 ps      -158.4, -583.3 ps
+TT       393.2, 447.3     847.3, 393.2 ps      -38.2, -447.3 ps
+FF       324.5, 367.8     767.8, 324.5 ps      30.5, -367.8 ps
 =======  ===============  ===================  =====================
 
 These arrivals are taken on the flow's own extraction
@@ -141,21 +141,21 @@ or ``out_*``; it is shown, not judged.
 =======  ===================  =========  =========  =========  ==========
 Corner   Worst slack (func)   Views      Model      Flat       Flat run
 =======  ===================  =========  =========  =========  ==========
-SS       ``in_*`` setup       152.9 ps   153.1 ps   152.9 ps   \-
-SS       ``in_*`` hold        68.0 ps    67.7 ps    68.0 ps    \-
-SS       ``out_*`` setup      241.5 ps   241.3 ps   241.4 ps   271.7 ps
-SS       ``out_*`` hold       23.5 ps    23.7 ps    23.6 ps    -9.1 ps
-FF       ``in_*`` setup       288.4 ps   288.5 ps   288.4 ps   \-
-FF       ``in_*`` hold        21.2 ps    21.1 ps    21.2 ps    31.8 ps
-FF       ``out_*`` setup      360.7 ps   360.6 ps   360.6 ps   373.6 ps
-FF       ``out_*`` hold       5.6 ps     5.6 ps     5.6 ps     -5.1 ps
+SS       ``in_*`` setup       147.2 ps   147.5 ps   147.3 ps   \-
+SS       ``in_*`` hold        65.1 ps    65.2 ps    65.1 ps    \-
+SS       ``out_*`` setup      247.1 ps   246.9 ps   247.0 ps   279.0 ps
+SS       ``out_*`` hold       17.3 ps    17.2 ps    17.3 ps    -13.2 ps
+FF       ``in_*`` setup       284.8 ps   285.0 ps   284.9 ps   \-
+FF       ``in_*`` hold        23.5 ps    23.7 ps    23.5 ps    34.1 ps
+FF       ``out_*`` setup      363.6 ps   363.6 ps   363.6 ps   376.5 ps
+FF       ``out_*`` hold       3.5 ps     3.4 ps     3.5 ps     -6.6 ps
 =======  ===================  =========  =========  =========  ==========
 
 The flat run counts the budgets from the register nearest the mean arrival
 of all 72,214 registers, tiles included. That register lies in a tile, is
 clocked later than the top's own registers and shares little of their clock
 path (4.8 ps given back at SS), so the flat run reads the output hold 10 to
-33 ps below the stand-alone SDC. The budgets that you are given
+31 ps below the stand-alone SDC. The budgets that you are given
 count from the top's own registers (table below), as the stand-alone SDC and
 the sign-off command count them, and they are met. The shift mode gives the
 same hold figures and over 4.2 ns of setup.
@@ -172,22 +172,22 @@ The port budgets count from the mean clock arrival of all the top's
 registers, which the register nearest to it stands for at every corner. You
 must clock the parser's output registers and the traffic manager's input
 registers at this arrival, measured from the ``clk`` pin. The first two
-columns are from the top's sign-off run (record 2026-12-21-release-1.0),
+columns are from the top's sign-off run (record 2026-12-21-top-hold-repairs),
 the third from the flow's own extraction:
 
 =======  ================  =====================  =================================
 Corner   Mean arrival,     Largest port register  Port registers, mean
          all registers     off that mean          (ingress and egress)
 =======  ================  =====================  =================================
-SS       551 ps            34 ps (the ingress,    535 ps
+SS       551 ps            36 ps (the ingress,    534 ps
                            early; bar 44 ps)
-TT       423 ps            25 ps                  412 ps
-FF       350 ps            20 ps                  341 ps
+TT       424 ps            27 ps                  411 ps
+FF       350 ps            22 ps                  340 ps
 =======  ================  =====================  =================================
 
 The ingress registers are clocked ahead of the rest by design, to spare
 hold cells on the 577 input bits, and the egress output registers come
-about 6 ps after the mean at SS. The arrival is about 200 ps apart between
+about 5 ps after the mean at SS. The arrival is about 200 ps apart between
 SS and FF; the first layouts, whose tree was built from the west corner,
 had 823 and 512 ps. Between two blocks the whole of both trees is uncommon
 path, so time the boundary flat at chip level with your own trees. The hold

@@ -107,23 +107,23 @@ beyond the last strap shows as a hot edge. In the top map the VDD drop rises
 toward the north edge and the VSS drop toward the south edge, away from each
 rail's bump row, and the SRAMs stand out as loads at the notch.
 
-The maps of the routed layouts of record ``2026-12-21-eco-layouts-signoff`` are
+The maps of the routed layouts of record ``2026-12-21-top-hold-repairs`` are
 committed in ``doc/images/ir/``. They are generated files: ``make ir-maps``
 writes them again with ``scripts/ir_maps.py`` into ``build/ir/routed/maps``.
 
 Figures of the routed layouts
 -----------------------------
 
-``make ir-maps`` on the layouts of record ``2026-12-21-eco-layouts-signoff``, at
+``make ir-maps`` on the layouts of record ``2026-12-21-top-hold-repairs``, at
 1.25 times the workload's power (tile 26.73 mW from its sign-off run, the
-top's own cells 17.97 mW at default activity, 8 mW per SRAM):
+top's own cells 18.06 mW at default activity, 8 mW per SRAM):
 
 =======================  ============  ============  ============
 Row                      VDD (%)       VSS (%)       Limit (%)
 =======================  ============  ============  ============
 ``ppe_tile`` alone       0.280         0.276         0.5
-top's cells and SRAMs    0.875         0.793         2.5
-top's share at a tile    0.459 to      1.130 to      2.5
+top's cells and SRAMs    0.876         0.796         2.5
+top's share at a tile    0.460 to      1.130 to      2.5
                          0.537         1.189
 tile instance, bump to   0.729 to      1.281 to      3.0
 rail                     0.795         1.331
@@ -144,8 +144,8 @@ The check prints ``summary.txt`` and writes the same rows to
 Row                      Share         Drop                                            Limit at 1.25x
 =======================  ============  ==============================================  ==============
 ``ppe_tile alone``       tile          worst cell of the tile alone                    0.5%
-``ppe_top cells and      top           worst pin of the top's own cells and SRAMs      2.5%
-SRAMs``
+``ppe_top`` cells and    top           worst pin of the top's own cells and SRAMs      2.5%
+SRAMs
 ``g_column[K].u_tile``   top           worst over the tile's cells of the drop at      2.5%
                                        the top less the same cell's drop alone
 ``g_column[K].u_tile``   tile and top  worst cell of the instance at the top           3.0%

@@ -6,9 +6,19 @@ commit, placed beside the lock, ``make signoff`` rebuilt both levels from
 synthesis to GDS, ran the sign-off command on each with the lock and the
 record compared, and ran every one of the project's own checks, with exit 0
 in 119 minutes. ``signoff run --release`` then ran on each level (record
-2026-12-21-release-1.0). Later commits change records and documents only.
-``make views`` writes the hand-off views into ``build/views`` (integration
-notes, Hand-off views).
+2026-12-21-release-1.0). ``make views`` writes the hand-off views into
+``build/views`` (integration notes, Hand-off views).
+
+Changes since release 1.0
+-------------------------
+
+Release 1.0 was commit ``1270f63``. The tile is the same layout. The top's
+hold repairs now aim at 7 ps, and at 14 ps in the ECO, where they aimed at
+5 and 10 ps. Sign-off reads the top's hold at FF at +12.3 ps (+9.6 ps in
+1.0) and its setup at SS at +125.8 ps (+129.6 ps), with 6,377 hold cells
+(5,360) and 324.2 mW at the workload (324.0 mW). Every port budget is met
+as before, and the integration notes give the new clock arrival and port
+timing (record 2026-12-21-top-hold-repairs).
 
 What is signed off
 ------------------
@@ -58,23 +68,23 @@ SRAM figures are estimates             The SRAM is the kit's ``fakeram_256x128``
 Tile aspect 1.56:1                     A 2:1 L of the same area needs a step that is not a
                                        whole number of bump pitches (specification,
                                        Floorplan).
-Three margins below the layouts        The tile's shift setup (+14.4 ps), the tile's hold at
-before the closure work                FF (+5.8 ps) and the top's hold at FF (+9.6 ps) meet
-                                       their limits but are below the +22.7, +6.2 and
-                                       +11.3 ps of the layouts before the designed spine and
-                                       the new stitch. The tile's ``scan_en`` serves the clock
-                                       gates and the microcode stores' SE pins within one
-                                       budget, and both hold margins are what the repairs
-                                       leave after sign-off's extraction (records
+Two tile margins below the tile        The tile's shift setup (+14.4 ps at SS) and hold at FF
+before the closure work                (+5.8 ps) meet their limits but are below the +22.7 and
+                                       +6.2 ps of the tile before the new stitch. ``scan_en``
+                                       reaches the far clock gates, clocked 114 ps ahead of
+                                       the registers, and the microcode stores' SE pins,
+                                       whose branch carries the hold cells of the 40 ps input
+                                       hold budget. Six trials each took more from one margin
+                                       than they gave the other (records
                                        2026-12-21-tile-hold-eco,
-                                       2026-12-21-eco-layouts-signoff).
+                                       2026-12-21-tile-margin-trials).
 Chip-level boundary hold               Between the block and its neighbours the whole of
                                        both clock trees is uncommon path; time the boundary
                                        flat at chip level (integration notes, Clocking of
                                        the neighbours).
 Flat output hold                       Read flat with the sign-off constraints, whose
                                        reference is then a tile register, the output hold
-                                       reads -9.1 ps at SS. The block's budgets count from
+                                       reads -13.2 ps at SS. The block's budgets count from
                                        the top's own registers and are met (integration
                                        notes, Hand-off views).
 =====================================  ======================================================

@@ -363,6 +363,14 @@ was estimated about 13 ps short, and the input paths lost up to 35 ps of
 setup to padding that the extraction did not need (record
 2026-12-21-tile-hold-eco).
 
+The top pads hold on its global routes with a 7 ps margin and again in an
+ECO on its extracted routes with 14 ps. Unlike the tile, it pads every
+endpoint near the margin, not only those under it. Its short paths, such as
+an engine's result register into the egress's output register through one
+gate, time 3 to 6 ps faster in sign-off than in the router. With only the
+misses padded, sign-off read between +8.8 and +11.0 ps of hold at FF, and
++12.3 ps as it is (record 2026-12-21-top-hold-repairs).
+
 =====================  ===========  ===========  ===========
 Tile port              Max delay    Min delay    Mode
 =====================  ===========  ===========  ===========

@@ -15,57 +15,55 @@ hardened tiles (`ppe_tile`, two stages each) in one row, plus a top level
 clock net in 16 drawn, from `make pictures` on the layouts of commit
 `0fd966f`.*
 
-**Release 1.0 is commit `1270f63`. The hierarchy is not signed off.** The
-tile is signed off: its whole sign-off run gives SIGNOFF PASS with the lock
-and the record compared, and so does `signoff run --release`. The top's
-whole run gives SIGNOFF OPEN: 29 checks pass, among them DRC, LVS, drop,
-timing at SS, TT and FF in both modes, clocks, mutants and the tile's level,
-and only the two items that the sign-off command cannot judge on a block
+**The hierarchy is not signed off.** The tile is signed off: its whole
+sign-off run gives SIGNOFF PASS with the lock and the record compared. The
+top's whole run gives SIGNOFF OPEN: 28 checks pass, among them DRC, LVS,
+drop, timing at SS, TT and FF in both modes, clocks, mutants and the tile's
+level. Only the two items that the sign-off command cannot judge on a block
 placed with an L-shaped tile stay open (`tool:` rows in `signoff/pending`,
-with the project's outline check standing in). Under `--release` those two
-items fail, as they must while they are open. A whole `make signoff` on a
-clean clone of `1270f63`, with the lock beside it, rebuilt both levels to
-the same layouts, gave these verdicts and passed every one of the
-project's own checks in 119 minutes (record `2026-12-21-release-1.0`). The
-release notes (`doc/release_notes.rst`) list what is signed off and every
-known limit.
+with the project's outline check standing in). Release 1.0 is commit
+`1270f63` (record `2026-12-21-release-1.0`); the layouts below differ from
+it only in the top's hold margin, 7 ps against 5 ps. The release notes
+(`doc/release_notes.rst`) list what is signed off and every known limit.
 
 ## Targets and results
 
 Figures marked *estimate* rest on the SRAM's typical-only timing view or on
-the project's own abstract of the SRAM. The layouts are those that commit
-`0fd966f`'s flow builds; later commits change records and documents only.
+the project's own abstract of the SRAM. The tile's layout is the one that
+commit `0fd966f`'s flow builds, and the top's the one that commit
+`bc06459`'s flow builds on that tile (its hold margin raised to 7 ps);
+later commits change records and documents only.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Clock, tile | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | setup +63.7 ps func, +14.4 ps shift at SS (sign-off, extracted) | `2026-12-21-tile-hold-eco` |
 | Hold, tile | SS and FF, 8 ps uncertainty | +5.8 ps at FF, +26.5 ps at SS | `2026-12-21-tile-hold-eco` |
-| Clock, top | as above | setup +129.6 ps func, +884.7 ps shift at SS (sign-off, extracted; SRAM paths estimates) | `2026-12-21-eco-layouts-signoff` |
-| Hold, top | as above | +9.6 ps at FF, +22.9 ps at SS | `2026-12-21-eco-layouts-signoff` |
-| Flat timing | both netlists, each copy's SPEF, both modes | setup +55.7 ps at SS, hold +7.6 ps at FF | `make flat-timing`, `2026-12-21-eco-layouts-signoff` |
-| Clock arrival and skew | (no limit; the port budgets count from the mean) | tile: 203 ps into its registers at SS, 19.5 ps skew; top: mean of all registers 551 / 423 / 350 ps at SS / TT / FF from the `clk` pin (823 / 627 / 512 with the first tree), port registers within 33.6 ps at SS of it (bar 44.5 ps) | `2026-12-21-tile-hold-eco`, `2026-12-21-release-1.0`, integration notes |
-| Clock structure, top | designed from the floorplan | `clk` at the middle of the north edge, spine of 5 buffers to each tap, 8 to 15 levels to the registers (15 to 21 with the first tree), 1,085 clock buffers | `2026-12-20-top-clock-spine`, `2026-12-21-eco-layouts-signoff` |
-| Hold cells | (no limit) | tile 1,605 (4,969 in the first routed tile), top 5,360 (9,643 with the first tree) | `2026-12-21-tile-hold-eco`, `2026-12-21-eco-layouts-signoff` |
-| Power at the workload | (no limit; input to the drop budget) | tile 26.73 mW (clock 4.53 mW); whole top 324.0 mW at TT (clock 7.45 mW) with eight tiles and 8 mW per SRAM (estimate) | sign-off runs |
+| Clock, top | as above | setup +125.8 ps func, +884.7 ps shift at SS (sign-off, extracted; SRAM paths estimates) | `2026-12-21-top-hold-repairs` |
+| Hold, top | as above | +12.3 ps at FF, +22.5 ps at SS | `2026-12-21-top-hold-repairs` |
+| Flat timing | both netlists, each copy's SPEF, both modes | setup +55.7 ps at SS, hold +7.6 ps at FF | `make flat-timing`, `2026-12-21-top-hold-repairs` |
+| Clock arrival and skew | (no limit; the port budgets count from the mean) | tile: 203 ps into its registers at SS, 19.5 ps skew; top: mean of all registers 551 / 424 / 350 ps at SS / TT / FF from the `clk` pin (823 / 627 / 512 with the first tree), port registers within 36.2 ps at SS of it (bar 44.5 ps) | `2026-12-21-tile-hold-eco`, `2026-12-21-top-hold-repairs`, integration notes |
+| Clock structure, top | designed from the floorplan | `clk` at the middle of the north edge, spine of 5 buffers to each tap, 8 to 15 levels to the registers (15 to 21 with the first tree), 1,085 clock buffers | `2026-12-20-top-clock-spine`, `2026-12-21-top-hold-repairs` |
+| Hold cells | (no limit) | tile 1,605 (4,969 in the first routed tile), top 6,377 (9,643 with the first tree, 5,360 in release 1.0) | `2026-12-21-tile-hold-eco`, `2026-12-21-top-hold-repairs` |
+| Power at the workload | (no limit; input to the drop budget) | tile 26.73 mW (clock 4.53 mW); whole top 324.2 mW at TT (clock 7.48 mW) with eight tiles and 8 mW per SRAM (estimate) | sign-off runs |
 | Throughput | 1 header per cycle | 1.0 (`FIGURE headers_per_cycle`) | bench `workload` |
 | Stage occupancy | at most 6 cycles | 5 per stage, 6 in a tile's last stage | latency check |
 | Key to result | at most 7 cycles | 6 for every lookup | latency check |
 | Tile cells | about 22,000 | 21,385 synthesized; 26,183 routed with scan, clock, hold and port buffers, taps and fill aside (4,522.2 um2) | `2026-12-21-tile-hold-eco` |
-| Top cells | about 16,000 | 14,674 synthesized; 22,758 routed with clock, hold and port buffers, taps and fill aside | `2026-12-21-eco-layouts-signoff` |
+| Top cells | about 16,000 | 14,674 synthesized; 23,775 routed with clock, hold and port buffers, taps and fill aside | `2026-12-21-top-hold-repairs` |
 | Outline | frozen: tile 12,588 um2, top 130,000 um2 (specification's goals) | tile 12,587 um2 (140 x 89.91 um, notch 105 x 45.63 um), top 130,000 um2 (1,300 x 100 um) | sign-off runs |
 | Tile starting utilization | 52% | 51.9% | `2026-12-20-tile-outline` |
-| SLVT share | at most 32% of cells | tile 3.6% of 26,183 routed cells, top 0.6% of 22,774 | tile and top SLVT checks |
+| SLVT share | at most 32% of cells | tile 3.6% of 26,183 routed cells, top 0.6% of 23,791 | tile and top SLVT checks |
 | Tile routing layers | M1 to M6 | M1 to M6, 0 router markers, DRC deck passes | `2026-12-21-tile-hold-eco` |
-| Top routing layers | signals to M7, M8 and M9 power only | signals M2 to M7, 0 router markers, DRC deck passes | `2026-12-21-release-1.0` |
+| Top routing layers | signals to M7, M8 and M9 power only | signals M2 to M7, 0 router markers, DRC deck passes | `2026-12-21-top-hold-repairs` |
 | Channels | at most 12 um | 10 um (150 um step, 140 um tile) | specification |
 | Static drop, tile (sign-off) | 0.4% at 1.0 x (0.5% of the 3% at 1.25 x) | VDD 0.189%, VSS 0.190% | `2026-12-21-tile-hold-eco` |
-| Static drop, top (sign-off) | 2.0% at 1.0 x (2.5% at 1.25 x) | VDD 1.70% (11.9 mV at an SRAM, estimate), VSS 1.00% | `2026-12-21-release-1.0` |
-| Drop maps, every instance | 3% per rail at 1.25 x peak | worst instance 0.795% VDD, 1.331% VSS; tile alone 0.280% and 0.276% against its 0.5% share; top's cells and SRAMs 0.875% and 0.793% (estimate at the SRAMs) | `make ir-maps`, maps in `doc/images/ir/` |
-| Bumps | (no limit) | 26 per rail, 528.3 mA per rail at 1.25 x; worst bump 23.1 mA (VDD) and 22.8 mA (VSS) | `make ir-maps`, `doc/power_grid.rst` |
+| Static drop, top (sign-off) | 2.0% at 1.0 x (2.5% at 1.25 x) | VDD 1.70% (11.9 mV at an SRAM, estimate), VSS 1.00% | `2026-12-21-top-hold-repairs` |
+| Drop maps, every instance | 3% per rail at 1.25 x peak | worst instance 0.795% VDD, 1.331% VSS; tile alone 0.280% and 0.276% against its 0.5% share; top's cells and SRAMs 0.876% and 0.796% (estimate at the SRAMs) | `make ir-maps`, maps in `doc/images/ir/` |
+| Bumps | (no limit) | 26 per rail, 528.4 mA per rail at 1.25 x; worst bump 23.2 mA (VDD) and 22.8 mA (VSS) | `make ir-maps`, `doc/power_grid.rst` |
 | Scan | full scan, eight chains, 200 MHz shift | eight chains of the routed tile and of the routed top shifted in simulation; shift timing met at both levels | scan checks, sign-off |
 | Coverage, mutants | 90% lines and branches; sign-off's mutant bars | 100% lines and branches; tile 100% and 100%, top 29 of 30 and 19 of 20 | sign-off runs |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all of both levels in `build/views`; each read back, port timing of views, model and flat within 2 ps | `make views-check` |
-| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS (also under `--release`); top SIGNOFF OPEN on the two `tool:` items alone, which fail under `--release` | `2026-12-21-release-1.0` |
+| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS (also under `--release` in release 1.0); top SIGNOFF OPEN on the two `tool:` items alone, which fail under `--release` | `2026-12-21-tile-hold-eco`, `2026-12-21-top-hold-repairs`, `2026-12-21-release-1.0` |
 
 ## What is closed and what is open
 
@@ -97,12 +95,17 @@ Closed, each with its run or check:
 - The tile's clock gates take `scan_en` on a branch of their own.
 - Tile from RTL to GDS, signed off with the lock compared.
 - Top from RTL to GDS with the spine, an ECO stage on the routed database,
-  and every check of sign-off passing but the two below.
+  and every check of sign-off passing but the two below. Its hold repairs
+  pad every endpoint near a 7 ps margin. Padding only the misses, as the
+  tile does, left sign-off's hold at FF between +8.8 and +11.0 ps, under
+  the top's earlier +11.3 ps, unless the ECO took 8,007 hold cells, because
+  sign-off times the short paths 3 to 6 ps faster than the router (record
+  `2026-12-21-top-hold-repairs`).
 - Hand-off views of both levels in one target, each read back
   (`make views`, `make views-check`; integration notes, Hand-off views).
 - Release 1.0: `make signoff` on a clean clone of commit `1270f63` with the
-  lock beside it ended with exit 0 in 119 minutes, with the verdicts above,
-  and `signoff run --release` ran on each level (record
+  lock beside it ended with exit 0 in 119 minutes, and
+  `signoff run --release` ran on each level (record
   `2026-12-21-release-1.0`).
 - `.ci/run` passed on a fresh clone of commit `c85ab85` with an empty HOME
   in 14 minutes; CI runs it on every landing.
@@ -123,16 +126,21 @@ Open (the first item is in `signoff/pending`):
   differential simulation of the mutated and the original top found no
   difference at any port. The bars are met; this is listed as a weakness of
   the testbench.
-- Three margins are below those of the layouts before the closure work,
-  though each meets its limit: the tile's shift setup (+14.4 ps against
-  +22.7), the tile's hold at FF (+5.8 against +6.2) and the top's hold at FF
-  (+9.6 against +11.3). Every setup margin, flat setup (+55.7 against +37.1)
-  and flat hold (+7.6 against +6.9) are better. Records
-  `2026-12-21-tile-hold-eco` and `2026-12-21-eco-layouts-signoff` give the
-  paths and causes. A trial with the top's hold margin at 7 ps gave +12.3 ps
-  at FF for about 1,000 more hold cells; it is not in the release
-  (record `2026-12-21-top-hold-margin-trial`).
-- Read flat with the sign-off constraints, the output hold reads -9.1 ps at
+- Two tile margins are below those of the tile before the closure work,
+  though each meets its limit: shift setup +14.4 ps at SS (+22.7 before) and
+  hold +5.8 ps at FF (+6.2 before). The shift margin is set by `scan_en`
+  into the far clock gates, which are clocked 114 ps ahead of the registers,
+  and by the microcode stores' SE pins, whose branch carries the hold cells
+  of the 40 ps input hold budget. Six trials (the repairs seeing the port's
+  driving cell, a tighter skew bound, higher hold margins, a branch for each
+  gate's group) each took more from one margin than they gave the other,
+  so the release tile stands (record `2026-12-21-tile-margin-trials`). A
+  `scan_en` tree drawn whole by the script is the step left untried. Every
+  other margin is better than before: the tile's functional setup (+63.7
+  against +43.4), the top's setup (+125.8 against +36.0) and hold (+12.3
+  against +11.3), and flat setup (+55.7 against +37.1) and hold (+7.6
+  against +6.9).
+- Read flat with the sign-off constraints, the output hold reads -13.2 ps at
   SS; this figure is not a budget of the block (integration notes,
   Hand-off views).
 
