@@ -43,6 +43,12 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 set cells_before [llength [$block getInsts]]
+
+# Repair the functional paths first, with scan_en held low. The shift paths
+# stay inside the margin, and a repair led by them stops before it reaches
+# the functional paths that the global route's repair left short.
+repair_timing -setup -setup_margin $::env(TILE_ECO_SETUP_MARGIN)
+
 free_scan_enable
 repair_design
 repair_timing -setup -setup_margin $::env(TILE_ECO_SETUP_MARGIN)
