@@ -379,6 +379,18 @@ dict for {member info} $members {
     dict set base $column $free
   }
 }
+
+# Align every column to the latest one. Each column's own base follows the
+# slowest local tree in it, so columns came out up to 27 ps apart at SS, and
+# the mean arrival that the port budgets count from moved with them.
+set latest {}
+dict for {column free} $base {
+  if {$latest eq "" || [dict get $free SS] > [dict get $latest SS]} { set latest $free }
+}
+dict for {column free} $base {
+  dict set base $column $latest
+}
+puts "columns aligned at [join [lmap {corner value} $latest { format "%s %.1f ps" $corner $value }] ", "]"
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 $::env(TOP_ROUTE_ADJUSTMENT)
 for {set pass 1} {$pass <= 4} {incr pass} {
