@@ -246,8 +246,15 @@ to east, because a scan hop between two gates' trees shares only the trunk
 and needed a hold cell on 2,081 of 3,035 such hops (record
 2026-12-20-tile-hold-classes). The tile's clock gates take ``scan_en`` on a
 branch of their own. They are clocked about 110 ps ahead of the registers and
-their test enable needs about 85 ps of setup, while the registers' SE pins
+their test enable needs about 90 ps of setup, while the registers' SE pins
 are padded for the 40 ps input hold budget, so one net could not serve both.
+Two buffers at the port split ``scan_en`` into the gates' branch and the
+registers' branch, so that the driver outside sees two small pins. The
+gates' branch is drawn once the clock tree is built, because the tree
+builder moves the gates towards their registers by up to 45 um: one
+repeater halfway to the far gates (r2 to r4 and the exit register) and one
+in the middle of the others, both kept from the repairs (record
+2026-12-21-tile-scan-enable-tree).
 Each tile has eight chains, and every chain ``k`` at the top passes tiles 0
 to 7 in order. The top's own flip-flops are shared so that no chain crosses
 the strip twice: chains 0 to 3 run from their ports through their own

@@ -83,4 +83,6 @@ raised one without taking more from the other. Both meet their limits. The
 repairs cannot build a ``scan_en`` tree to branches placed by the script
 (trial F), so the remaining step at the cause is a ``scan_en`` tree drawn
 whole by the script, with placed repeaters to the far clock gates and to
-each group's branch, kept from the repairs. It was not built. The trials changed no committed file.
+each group's branch, kept from the repairs. It was built afterwards and
+taken into the flow (record 2026-12-21-tile-scan-enable-tree). Trials A to
+F changed no committed file.
