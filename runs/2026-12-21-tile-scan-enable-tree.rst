@@ -87,7 +87,7 @@ its own) read +22.4 ps of shift setup and +7.2 ps of hold at FF, so the
 change was taken into the flow (``20f0802``). The tile was rebuilt from it
 in the working checkout to the same final DEF as build 3 (MD5
 ``f0e1edc3...``), and its whole sign-off run, with the lock compared and
-``--record`` (build/signoff/ppe_tile, 25 minutes at 7 jobs), gave::
+``--record`` (build/signoff/ppe_tile, 24 minutes at 7 jobs), gave::
 
     PASS  slack        30 of 30 items passed, 141 s
     PASS  ir           2 of 2 items passed, 1429 s

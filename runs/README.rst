@@ -315,3 +315,24 @@ stage was not reached or the figure does not apply.
      - \-
      - 0 router markers; deck passes
      - 3,821.4 top cell um2
+   * - 2026-12-21-tile-scan-enable-tree
+     - 20f0802
+     - tile to GDS with a drawn scan_en tree, whole sign-off with --record:
+       SIGNOFF PASS, 27 passed; three trial builds before it
+     - +22.4 (shift, SS), +53.4 func
+     - 0
+     - +7.2 (FF)
+     - \-
+     - 0 router markers; deck passes
+     - 4,498.0 tile cell um2
+   * - 2026-12-21-top-column-alignment
+     - 4d14741
+     - top to GDS on the new tile, columns' chains set against one base,
+       whole sign-off with --record: SIGNOFF OPEN on the two tool items,
+       28 passed; own checks pass
+     - +118.4 top, +53.2 flat (SS)
+     - 0
+     - +12.6 top, +8.1 flat (FF)
+     - \-
+     - 0 router markers; deck passes
+     - 3,827.1 top cell um2
