@@ -164,9 +164,10 @@ has been run on the design as it stands.
        local trees below them and delay chains set against the tiles'
        insertion (specification, Clocking).
      - Before-and-after at the global route and on the routed top.
-     - done: port registers at 534 ps at SS and 340 ps at FF, 6,377 hold
-       cells at a hold margin that leaves +12.3 ps at FF (records
-       2026-12-20-top-clock-spine, 2026-12-21-top-hold-repairs)
+     - done: port registers at 532 ps at SS and 338 ps at FF, 6,582 hold
+       cells (31.7% fewer, short of the third aimed at) at a hold margin
+       that leaves +12.6 ps at FF (records 2026-12-20-top-clock-spine,
+       2026-12-21-top-hold-repairs, 2026-12-21-top-column-alignment)
    * - H2
      - The tile's hold class was closed by buffering: 4,794 hold cells in
        28,847 cells, without a count by cause.
@@ -178,7 +179,8 @@ has been run on the design as it stands.
        to 2,570 hold cells (record 2026-12-20-tile-hold-classes). The input
        class was then found padded beyond its need by the repair itself,
        which now pads only misses and waits for the extracted routes: 1,605
-       hold cells (record 2026-12-21-tile-hold-eco)
+       hold cells (record 2026-12-21-tile-hold-eco); 1,546 with the drawn
+       ``scan_en`` tree (record 2026-12-21-tile-scan-enable-tree)
    * - H3
      - The top had no abstract, timing view or stand-alone constraints, and
        its SDC sources the sign-off command's Tcl by its install path.
@@ -205,9 +207,9 @@ has been run on the design as it stands.
        ingress and the egress boundary misses by 7 to 24 ps at FF when the
        neighbour matches the published arrival at SS only.
      - high
-     - The ingress is clocked ahead by design (75 ps at SS and 40 ps at FF
-       ahead of the tiles' registers, 35 and 21 ps ahead of the mean of all
-       registers, the most that sign-off's port skew bar allows), which
+     - The ingress is clocked ahead by design (74 ps at SS and 40 ps at FF
+       ahead of the tiles' registers, 38 and 23 ps ahead of the mean of all
+       registers, within sign-off's port skew bar of 44.5 ps), which
        leaves the parser that margin, and the integration notes publish the
        arrival at each corner with the hold left at the block's pins.
      - Sign-off's port timing; the integration notes' table.
@@ -217,11 +219,12 @@ has been run on the design as it stands.
        5% variation on two 208 ps branches at SS, close to the tile's 40 ps
        input budget.
      - medium
-     - None to the structure; the chains set every column's tiles within
-       about 15 ps, and the paths are timed flat.
+     - None to the structure; the chains set every column against one
+       base, so the tiles' registers lie within 5 ps, and the paths are
+       timed flat.
      - Flat timing at SS and FF, boundary groups.
-     - passes: headers between tiles +51.3 ps hold at FF (record
-       2026-12-21-top-hold-repairs)
+     - passes: headers between tiles +50.9 ps hold at FF (record
+       2026-12-21-top-column-alignment)
    * - C3
      - The spine's layers and widths are left to the router, so its two
        halves can differ by up to 38 ps.
@@ -229,7 +232,8 @@ has been run on the design as it stands.
      - The chains are set on the global routes, and the arrival of every
        group is reported on the routed top.
      - Clock balance report of the final stage.
-     - done: tiles within 30 ps at SS and 20 ps at FF on the routed top
+     - done: tiles within 4.9 ps at SS and 4.4 ps at FF on the routed top
+       (record 2026-12-21-top-column-alignment)
    * - C4
      - One reference register serves the ingress and the egress budgets, so
        the far interface carries false variation.

@@ -87,7 +87,7 @@ LEF       OpenROAD, after the kit's   both BLOCK at their outlines, signal pins 
 Liberty   OpenSTA, a file a session   cell, clock pin, and pins equal to the netlist's
                                       ports, at each corner
 Netlist   OpenSTA                     both link, the top with the tile's views
-SPEF      the name check, OpenSTA     23,791 and 26,183 instances, every name in the
+SPEF      the name check, OpenSTA     24,003 and 25,765 instances, every name in the
                                       netlist, every driven net annotated
 SDC       OpenSTA, the router         port timing below
 ========  ==========================  ===================================================
@@ -117,15 +117,19 @@ its tree.
 Corner   Reference (ps)   Input delay          Output delay
          early, late      (max, min)           (max, min)
 =======  ===============  ===================  =====================
-SS       513.4, 583.3     983.3, 513.4 ps      -158.4, -583.3 ps
-TT       393.2, 447.3     847.3, 393.2 ps      -38.2, -447.3 ps
-FF       324.5, 367.8     767.8, 324.5 ps      30.5, -367.8 ps
+SS       513.1, 583.2     983.2, 513.1 ps      -158.1, -583.2 ps
+TT       392.5, 446.3     846.3, 392.5 ps      -37.5, -446.3 ps
+FF       323.2, 366.7     766.7, 323.2 ps      31.8, -366.7 ps
 =======  ===============  ===================  =====================
 
 These arrivals are taken on the flow's own extraction
 (``build/views/run/arrival_*.txt``). The timing views are written from the
 functional SDC of their corner without the driving cells and the case
-analysis, as the tile's are.
+analysis, as the tile's are. Each corner's view is written in a session
+with only that corner loaded, because with several loaded the fast view
+takes the slow corner's delays and hides hold misses at the top. In the
+tile's views the clock-to-output of ``hdr_out_valid`` at the smallest slew
+and load reads 297.5 ps at SS, 216.1 ps at TT and 168.7 ps at FF.
 
 Port timing
 ~~~~~~~~~~~
@@ -141,21 +145,21 @@ or ``out_*``; it is shown, not judged.
 =======  ===================  =========  =========  =========  ==========
 Corner   Worst slack (func)   Views      Model      Flat       Flat run
 =======  ===================  =========  =========  =========  ==========
-SS       ``in_*`` setup       147.2 ps   147.5 ps   147.3 ps   \-
-SS       ``in_*`` hold        65.1 ps    65.2 ps    65.1 ps    \-
-SS       ``out_*`` setup      247.1 ps   246.9 ps   247.0 ps   279.0 ps
-SS       ``out_*`` hold       17.3 ps    17.2 ps    17.3 ps    -13.2 ps
-FF       ``in_*`` setup       284.8 ps   285.0 ps   284.9 ps   \-
-FF       ``in_*`` hold        23.5 ps    23.7 ps    23.5 ps    34.1 ps
-FF       ``out_*`` setup      363.6 ps   363.6 ps   363.6 ps   376.5 ps
-FF       ``out_*`` hold       3.5 ps     3.4 ps     3.5 ps     -6.6 ps
+SS       ``in_*`` setup       148.3 ps   148.6 ps   148.3 ps   \-
+SS       ``in_*`` hold        64.1 ps    64.0 ps    64.0 ps    97.7 ps
+SS       ``out_*`` setup      254.3 ps   253.7 ps   254.3 ps   308.7 ps
+SS       ``out_*`` hold       13.4 ps    13.4 ps    13.5 ps    -4.4 ps
+FF       ``in_*`` setup       286.1 ps   286.3 ps   286.2 ps   \-
+FF       ``in_*`` hold        21.3 ps    21.2 ps    21.4 ps    35.0 ps
+FF       ``out_*`` setup      367.5 ps   367.3 ps   367.5 ps   383.6 ps
+FF       ``out_*`` hold       1.1 ps     1.1 ps     1.2 ps     -12.1 ps
 =======  ===================  =========  =========  =========  ==========
 
 The flat run counts the budgets from the register nearest the mean arrival
 of all 72,214 registers, tiles included. That register lies in a tile, is
 clocked later than the top's own registers and shares little of their clock
-path (4.8 ps given back at SS), so the flat run reads the output hold 10 to
-31 ps below the stand-alone SDC. The budgets that you are given
+path, so the flat run reads the output hold 13 to 18 ps below the
+stand-alone SDC. The budgets that you are given
 count from the top's own registers (table below), as the stand-alone SDC and
 the sign-off command count them, and they are met. The shift mode gives the
 same hold figures and over 4.2 ns of setup.
@@ -172,22 +176,23 @@ The port budgets count from the mean clock arrival of all the top's
 registers, which the register nearest to it stands for at every corner. You
 must clock the parser's output registers and the traffic manager's input
 registers at this arrival, measured from the ``clk`` pin. The first two
-columns are from the top's sign-off run (record 2026-12-21-top-hold-repairs),
-the third from the flow's own extraction:
+columns are from the top's sign-off run (record
+2026-12-21-top-column-alignment), the third from the flow's own extraction:
 
 =======  ================  =====================  =================================
 Corner   Mean arrival,     Largest port register  Port registers, mean
          all registers     off that mean          (ingress and egress)
 =======  ================  =====================  =================================
-SS       551 ps            36 ps (the ingress,    534 ps
+SS       553 ps            38 ps (the ingress,    532 ps
                            early; bar 44 ps)
-TT       424 ps            27 ps                  411 ps
-FF       350 ps            22 ps                  340 ps
+TT       425 ps            28 ps                  409 ps
+FF       350 ps            23 ps                  338 ps
 =======  ================  =====================  =================================
 
 The ingress registers are clocked ahead of the rest by design, to spare
-hold cells on the 577 input bits, and the egress output registers come
-about 5 ps after the mean at SS. The arrival is about 200 ps apart between
+hold cells on the 577 input bits, and the egress output registers come at
+about the mean. Under the stand-alone SDC that leaves +1.1 ps of output
+hold at FF, which is all that your clock may arrive late by there. The arrival is about 200 ps apart between
 SS and FF; the first layouts, whose tree was built from the west corner,
 had 823 and 512 ps. Between two blocks the whole of both trees is uncommon
 path, so time the boundary flat at chip level with your own trees. The hold

@@ -107,26 +107,26 @@ beyond the last strap shows as a hot edge. In the top map the VDD drop rises
 toward the north edge and the VSS drop toward the south edge, away from each
 rail's bump row, and the SRAMs stand out as loads at the notch.
 
-The maps of the routed layouts of record ``2026-12-21-top-hold-repairs`` are
+The maps of the routed layouts of record ``2026-12-21-top-column-alignment`` are
 committed in ``doc/images/ir/``. They are generated files: ``make ir-maps``
 writes them again with ``scripts/ir_maps.py`` into ``build/ir/routed/maps``.
 
 Figures of the routed layouts
 -----------------------------
 
-``make ir-maps`` on the layouts of record ``2026-12-21-top-hold-repairs``, at
+``make ir-maps`` on the layouts of record ``2026-12-21-top-column-alignment``, at
 1.25 times the workload's power (tile 26.73 mW from its sign-off run, the
-top's own cells 18.06 mW at default activity, 8 mW per SRAM):
+top's own cells 18.01 mW at default activity, 8 mW per SRAM):
 
 =======================  ============  ============  ============
 Row                      VDD (%)       VSS (%)       Limit (%)
 =======================  ============  ============  ============
-``ppe_tile`` alone       0.280         0.276         0.5
-top's cells and SRAMs    0.876         0.796         2.5
-top's share at a tile    0.460 to      1.130 to      2.5
-                         0.537         1.189
-tile instance, bump to   0.729 to      1.281 to      3.0
-rail                     0.795         1.331
+``ppe_tile`` alone       0.264         0.271         0.5
+top's cells and SRAMs    0.875         0.798         2.5
+top's share at a tile    0.460 to      1.122 to      2.5
+                         0.536         1.190
+tile instance, bump to   0.679 to      1.273 to      3.0
+rail                     0.747         1.342
 =======================  ============  ============  ============
 
 The worst instance is ``g_column[3].u_tile`` on VDD and

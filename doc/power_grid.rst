@@ -43,11 +43,11 @@ bump-map``) from the drop run's ``build/ir/routed/bump_currents.csv``, which
 each bump's M9 feed points; the check fails unless each rail's bumps carry
 its whole current to within 1%.
 
-On the layouts of record 2026-12-21-top-hold-repairs each rail carries
-528.4 mA at 1.25 times (295.9 mW at 0.7 V). The bumps over the tiles and
-SRAMs carry 18.7 to 23.1 mA on VDD and 17.1 to 22.8 mA on VSS, and the two
+On the layouts of record 2026-12-21-top-column-alignment each rail carries
+528.3 mA at 1.25 times (295.8 mW at 0.7 V). The bumps over the tiles and
+SRAMs carry 18.7 to 23.2 mA on VDD and 17.1 to 22.8 mA on VSS, and the two
 bumps of each rail over the ends 7.3 to 9.3 mA. The worst VDD bump is at
-(475, 25) um with 23.1 mA and the worst VSS bump at (975, 75) um with
+(625, 25) um with 23.2 mA and the worst VSS bump at (975, 75) um with
 22.8 mA. The SRAMs' share rests on their 8 mW each and is an estimate.
 
 Layers

@@ -12,28 +12,40 @@ in 119 minutes. ``signoff run --release`` then ran on each level (record
 Changes since release 1.0
 -------------------------
 
-Release 1.0 was commit ``1270f63``. The tile is the same layout. The top's
-hold repairs now aim at 7 ps, and at 14 ps in the ECO, where they aimed at
-5 and 10 ps. Sign-off reads the top's hold at FF at +12.3 ps (+9.6 ps in
-1.0) and its setup at SS at +125.8 ps (+129.6 ps), with 6,377 hold cells
-(5,360) and 324.2 mW at the workload (324.0 mW). Every port budget is met
-as before, and the integration notes give the new clock arrival and port
-timing (record 2026-12-21-top-hold-repairs).
+Release 1.0 was commit ``1270f63``. Three flow changes followed, each with
+its record:
+
+* The tile's ``scan_en`` is split at the port into a branch for the clock
+  gates and one for the registers, and the gates' branch is drawn after the
+  clock tree and kept from the repairs. Sign-off reads the tile's shift
+  setup at +22.4 ps (+14.4 ps in 1.0), its hold at FF at +7.2 ps (+5.8 ps)
+  and its functional setup at +53.4 ps (+63.7 ps), with 1,546 hold cells
+  (1,605) (record 2026-12-21-tile-scan-enable-tree).
+* The top's delay chains set every column against one base, so the tiles'
+  registers lie within 5 ps of each other at SS (record
+  2026-12-21-top-column-alignment).
+* The top's hold repairs aim at 7 ps, and at 14 ps in the ECO, where they
+  aimed at 5 and 10 ps (record 2026-12-21-top-hold-repairs).
+
+Sign-off reads the top's hold at FF at +12.6 ps (+9.6 ps in 1.0) and its
+setup at SS at +118.4 ps (+129.6 ps), with 6,582 hold cells (5,360) and
+324.0 mW at the workload (324.0 mW). Every port budget is met as before,
+and the integration notes give the new clock arrival and port timing.
 
 What is signed off
 ------------------
 
 ``ppe_tile`` is signed off: its whole sign-off run gives SIGNOFF PASS with
-the lock and the record compared, 28 checks passing, and so does its run
-under the release bars. Among the checks are timing at SS, TT and FF in
-both modes with extracted parasitics, equivalence, gate simulation of the
-testbench on the routed netlist, coverage, mutants, drop, DRC and LVS.
+the lock compared, 27 checks passing with the record written. Among the
+checks are timing at SS, TT and FF in both modes with extracted
+parasitics, equivalence, gate simulation of the testbench on the routed
+netlist, coverage, mutants, drop, DRC and LVS.
 
 ``ppe_top`` is not signed off, and so neither is the hierarchy. Its whole
-run gives SIGNOFF OPEN, 29 checks passing: every check passes but the two
-that the sign-off command cannot judge on a block placed with an L-shaped
-tile (see below), which fail under the release bars. The project's outline
-check stands in for both and passes.
+run gives SIGNOFF OPEN, 28 checks passing with the record written: every
+check passes but the two that the sign-off command cannot judge on a block
+placed with an L-shaped tile (see below), which fail under the release
+bars. The project's outline check stands in for both and passes.
 
 The project's own checks pass on these layouts: the four-state check
 on the RTL and on both routed netlists, the latency check, scan shift of
@@ -68,23 +80,24 @@ SRAM figures are estimates             The SRAM is the kit's ``fakeram_256x128``
 Tile aspect 1.56:1                     A 2:1 L of the same area needs a step that is not a
                                        whole number of bump pitches (specification,
                                        Floorplan).
-Two tile margins below the tile        The tile's shift setup (+14.4 ps at SS) and hold at FF
-before the closure work                (+5.8 ps) meet their limits but are below the +22.7 and
-                                       +6.2 ps of the tile before the new stitch. ``scan_en``
-                                       reaches the far clock gates, clocked 114 ps ahead of
-                                       the registers, and the microcode stores' SE pins,
-                                       whose branch carries the hold cells of the 40 ps input
-                                       hold budget. Six trials each took more from one margin
-                                       than they gave the other (records
-                                       2026-12-21-tile-hold-eco,
-                                       2026-12-21-tile-margin-trials).
+Tile shift margin                      The tile's shift setup (+22.4 ps at SS) meets its limit
+                                       but is 0.3 ps below the +22.7 ps of the tile before the
+                                       new stitch. ``scan_en`` now has a tree of its own, and
+                                       the limit is the registers' branch, whose hold cells
+                                       serve the 40 ps input hold budget (record
+                                       2026-12-21-tile-scan-enable-tree).
+Top hold cells                         6,582, 31.7% fewer than the 9,643 of the first tree,
+                                       against the third that the closure work aimed at. The
+                                       repairs pad every endpoint near the 7 ps margin that
+                                       hold at FF needs (record
+                                       2026-12-21-top-column-alignment).
 Chip-level boundary hold               Between the block and its neighbours the whole of
                                        both clock trees is uncommon path; time the boundary
                                        flat at chip level (integration notes, Clocking of
                                        the neighbours).
 Flat output hold                       Read flat with the sign-off constraints, whose
                                        reference is then a tile register, the output hold
-                                       reads -13.2 ps at SS. The block's budgets count from
+                                       reads -12.1 ps at FF. The block's budgets count from
                                        the top's own registers and are met (integration
                                        notes, Hand-off views).
 =====================================  ======================================================

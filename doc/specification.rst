@@ -190,7 +190,11 @@ a fifth more clock power.
 
 Each member of a column (the tile pin, the engine, the ingress or egress) is
 then given a delay chain of LVT ``BUFx4`` next to its load, so that it meets
-the column's latest member at both corners plus a designed offset:
+the latest member of any column without a chain, at both corners, plus a
+designed offset. Every column is aimed at that one base. Aimed at a base of
+their own, the columns followed their slowest local trees and came out up
+to 27 ps apart at SS, which moved the reference of the port budgets with
+them (record 2026-12-21-top-column-alignment).
 
 ============  =============  ==============================================
 Member        Offset at SS   Reason
@@ -376,7 +380,8 @@ endpoint near the margin, not only those under it. Its short paths, such as
 an engine's result register into the egress's output register through one
 gate, time 3 to 6 ps faster in sign-off than in the router. With only the
 misses padded, sign-off read between +8.8 and +11.0 ps of hold at FF, and
-+12.3 ps as it is (record 2026-12-21-top-hold-repairs).
++12.3 ps as it is (record 2026-12-21-top-hold-repairs); the current layouts
+read +12.6 ps (record 2026-12-21-top-column-alignment).
 
 =====================  ===========  ===========  ===========
 Tile port              Max delay    Min delay    Mode

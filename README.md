@@ -13,57 +13,58 @@ hardened tiles (`ppe_tile`, two stages each) in one row, plus a top level
 
 *The routed tile (140 x 89.91 um, notch 105 x 45.63 um), one signal or
 clock net in 16 drawn, from `make pictures` on the layouts of commit
-`0fd966f`.*
+`5cf4a18`.*
 
 **The hierarchy is not signed off.** The tile is signed off: its whole
-sign-off run gives SIGNOFF PASS with the lock and the record compared. The
-top's whole run gives SIGNOFF OPEN: 28 checks pass, among them DRC, LVS,
-drop, timing at SS, TT and FF in both modes, clocks, mutants and the tile's
-level. Only the two items that the sign-off command cannot judge on a block
-placed with an L-shaped tile stay open (`tool:` rows in `signoff/pending`,
-with the project's outline check standing in). Release 1.0 is commit
-`1270f63` (record `2026-12-21-release-1.0`); the layouts below differ from
-it only in the top's hold margin, 7 ps against 5 ps. The release notes
-(`doc/release_notes.rst`) list what is signed off and every known limit.
+sign-off run gives SIGNOFF PASS with the lock compared. The top's whole run
+gives SIGNOFF OPEN: 28 checks pass, among them DRC, LVS, drop, timing at SS,
+TT and FF in both modes, clocks, mutants and the tile's level. Only the two
+items that the sign-off command cannot judge on a block placed with an
+L-shaped tile stay open (`tool:` rows in `signoff/pending`, with the
+project's outline check standing in). Release 1.0 is commit `1270f63`
+(record `2026-12-21-release-1.0`); the layouts below differ from it in the
+tile's `scan_en` tree, the top's aligned clock columns and the top's 7 ps
+hold margin. The release notes (`doc/release_notes.rst`) list what is
+signed off and every known limit.
 
 ## Targets and results
 
 Figures marked *estimate* rest on the SRAM's typical-only timing view or on
-the project's own abstract of the SRAM. The tile's layout is the one that
-commit `0fd966f`'s flow builds, and the top's the one that commit
-`bc06459`'s flow builds on that tile (its hold margin raised to 7 ps);
-later commits change records and documents only.
+the project's own abstract of the SRAM. The layouts are those that commit
+`5cf4a18`'s flow builds, with the tile's drawn `scan_en` tree (`20f0802`)
+and the top's columns aligned (`4d14741`); later commits change documents
+only.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock, tile | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | setup +63.7 ps func, +14.4 ps shift at SS (sign-off, extracted) | `2026-12-21-tile-hold-eco` |
-| Hold, tile | SS and FF, 8 ps uncertainty | +5.8 ps at FF, +26.5 ps at SS | `2026-12-21-tile-hold-eco` |
-| Clock, top | as above | setup +125.8 ps func, +884.7 ps shift at SS (sign-off, extracted; SRAM paths estimates) | `2026-12-21-top-hold-repairs` |
-| Hold, top | as above | +12.3 ps at FF, +22.5 ps at SS | `2026-12-21-top-hold-repairs` |
-| Flat timing | both netlists, each copy's SPEF, both modes | setup +55.7 ps at SS, hold +7.6 ps at FF | `make flat-timing`, `2026-12-21-top-hold-repairs` |
-| Clock arrival and skew | (no limit; the port budgets count from the mean) | tile: 203 ps into its registers at SS, 19.5 ps skew; top: mean of all registers 551 / 424 / 350 ps at SS / TT / FF from the `clk` pin (823 / 627 / 512 with the first tree), port registers within 36.2 ps at SS of it (bar 44.5 ps) | `2026-12-21-tile-hold-eco`, `2026-12-21-top-hold-repairs`, integration notes |
-| Clock structure, top | designed from the floorplan | `clk` at the middle of the north edge, spine of 5 buffers to each tap, 8 to 15 levels to the registers (15 to 21 with the first tree), 1,085 clock buffers | `2026-12-20-top-clock-spine`, `2026-12-21-top-hold-repairs` |
-| Hold cells | (no limit) | tile 1,605 (4,969 in the first routed tile), top 6,377 (9,643 with the first tree, 5,360 in release 1.0) | `2026-12-21-tile-hold-eco`, `2026-12-21-top-hold-repairs` |
-| Power at the workload | (no limit; input to the drop budget) | tile 26.73 mW (clock 4.53 mW); whole top 324.2 mW at TT (clock 7.48 mW) with eight tiles and 8 mW per SRAM (estimate) | sign-off runs |
+| Clock, tile | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | setup +53.4 ps func, +22.4 ps shift at SS (sign-off, extracted) | `2026-12-21-tile-scan-enable-tree` |
+| Hold, tile | SS and FF, 8 ps uncertainty | +7.2 ps at FF, +25.4 ps at SS | `2026-12-21-tile-scan-enable-tree` |
+| Clock, top | as above | setup +118.4 ps func, +884.7 ps shift at SS (the bound on `rst_n`; +2,999 ps on `clk`) (sign-off, extracted; SRAM paths estimates) | `2026-12-21-top-column-alignment` |
+| Hold, top | as above | +12.6 ps at FF, +34.6 ps at SS | `2026-12-21-top-column-alignment` |
+| Flat timing | both netlists, each copy's SPEF, both modes | setup +53.2 ps at SS, hold +8.1 ps at FF | `make flat-timing`, `2026-12-21-top-column-alignment` |
+| Clock arrival and skew | (no limit; the port budgets count from the mean) | tile: 204 ps into its registers at SS, 16.5 ps skew; top: mean of all registers 553 / 425 / 350 ps at SS / TT / FF from the `clk` pin (823 / 627 / 512 with the first tree), port registers within 38.3 ps at SS of it (bar 44.5 ps), tiles' registers within 5 ps of each other | `2026-12-21-tile-scan-enable-tree`, `2026-12-21-top-column-alignment`, integration notes |
+| Clock structure, top | designed from the floorplan | `clk` at the middle of the north edge, spine of 5 buffers to each tap, 9 to 15 levels to the registers (15 to 21 with the first tree), 1,073 clock buffers | `2026-12-20-top-clock-spine`, `2026-12-21-top-column-alignment` |
+| Hold cells | (no limit) | tile 1,546 (4,969 in the first routed tile), top 6,582 (9,643 with the first tree, 5,360 in release 1.0) | `2026-12-21-tile-scan-enable-tree`, `2026-12-21-top-column-alignment` |
+| Power at the workload | (no limit; input to the drop budget) | tile 26.73 mW (clock 4.54 mW); whole top 324.0 mW at TT (clock 7.30 mW) with eight tiles and 8 mW per SRAM (estimate) | sign-off runs |
 | Throughput | 1 header per cycle | 1.0 (`FIGURE headers_per_cycle`) | bench `workload` |
 | Stage occupancy | at most 6 cycles | 5 per stage, 6 in a tile's last stage | latency check |
 | Key to result | at most 7 cycles | 6 for every lookup | latency check |
-| Tile cells | about 22,000 | 21,385 synthesized; 26,183 routed with scan, clock, hold and port buffers, taps and fill aside (4,522.2 um2) | `2026-12-21-tile-hold-eco` |
-| Top cells | about 16,000 | 14,674 synthesized; 23,775 routed with clock, hold and port buffers, taps and fill aside | `2026-12-21-top-hold-repairs` |
+| Tile cells | about 22,000 | 21,385 synthesized; 25,765 routed with scan, clock, hold and port buffers, taps and fill aside (4,498.0 um2) | `2026-12-21-tile-scan-enable-tree` |
+| Top cells | about 16,000 | 14,674 synthesized; 23,987 routed with clock, hold and port buffers, taps and fill aside | `2026-12-21-top-column-alignment` |
 | Outline | frozen: tile 12,588 um2, top 130,000 um2 (specification's goals) | tile 12,587 um2 (140 x 89.91 um, notch 105 x 45.63 um), top 130,000 um2 (1,300 x 100 um) | sign-off runs |
 | Tile starting utilization | 52% | 51.9% | `2026-12-20-tile-outline` |
-| SLVT share | at most 32% of cells | tile 3.6% of 26,183 routed cells, top 0.6% of 23,791 | tile and top SLVT checks |
-| Tile routing layers | M1 to M6 | M1 to M6, 0 router markers, DRC deck passes | `2026-12-21-tile-hold-eco` |
-| Top routing layers | signals to M7, M8 and M9 power only | signals M2 to M7, 0 router markers, DRC deck passes | `2026-12-21-top-hold-repairs` |
+| SLVT share | at most 32% of cells | tile 2.5% of 25,765 routed cells, top 0.6% of 24,003 | tile and top SLVT checks |
+| Tile routing layers | M1 to M6 | M1 to M6, 0 router markers, DRC deck passes | `2026-12-21-tile-scan-enable-tree` |
+| Top routing layers | signals to M7, M8 and M9 power only | signals M2 to M7, 0 router markers, DRC deck passes | `2026-12-21-top-column-alignment` |
 | Channels | at most 12 um | 10 um (150 um step, 140 um tile) | specification |
-| Static drop, tile (sign-off) | 0.4% at 1.0 x (0.5% of the 3% at 1.25 x) | VDD 0.189%, VSS 0.190% | `2026-12-21-tile-hold-eco` |
-| Static drop, top (sign-off) | 2.0% at 1.0 x (2.5% at 1.25 x) | VDD 1.70% (11.9 mV at an SRAM, estimate), VSS 1.00% | `2026-12-21-top-hold-repairs` |
-| Drop maps, every instance | 3% per rail at 1.25 x peak | worst instance 0.795% VDD, 1.331% VSS; tile alone 0.280% and 0.276% against its 0.5% share; top's cells and SRAMs 0.876% and 0.796% (estimate at the SRAMs) | `make ir-maps`, maps in `doc/images/ir/` |
-| Bumps | (no limit) | 26 per rail, 528.4 mA per rail at 1.25 x; worst bump 23.2 mA (VDD) and 22.8 mA (VSS) | `make ir-maps`, `doc/power_grid.rst` |
+| Static drop, tile (sign-off) | 0.4% at 1.0 x (0.5% of the 3% at 1.25 x) | VDD 0.182%, VSS 0.181% | `2026-12-21-tile-scan-enable-tree` |
+| Static drop, top (sign-off) | 2.0% at 1.0 x (2.5% at 1.25 x) | VDD 1.70% (11.9 mV at an SRAM, estimate), VSS 1.00% | `2026-12-21-top-column-alignment` |
+| Drop maps, every instance | 3% per rail at 1.25 x peak | worst instance 0.747% VDD, 1.342% VSS; tile alone 0.264% and 0.271% against its 0.5% share; top's cells and SRAMs 0.875% and 0.798% (estimate at the SRAMs) | `make ir-maps`, maps in `doc/images/ir/` |
+| Bumps | (no limit) | 26 per rail, 528.3 mA per rail at 1.25 x; worst bump 23.2 mA (VDD) and 22.8 mA (VSS) | `make ir-maps`, `doc/power_grid.rst` |
 | Scan | full scan, eight chains, 200 MHz shift | eight chains of the routed tile and of the routed top shifted in simulation; shift timing met at both levels | scan checks, sign-off |
 | Coverage, mutants | 90% lines and branches; sign-off's mutant bars | 100% lines and branches; tile 100% and 100%, top 29 of 30 and 19 of 20 | sign-off runs |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all of both levels in `build/views`; each read back, port timing of views, model and flat within 2 ps | `make views-check` |
-| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS (also under `--release` in release 1.0); top SIGNOFF OPEN on the two `tool:` items alone, which fail under `--release` | `2026-12-21-tile-hold-eco`, `2026-12-21-top-hold-repairs`, `2026-12-21-release-1.0` |
+| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS (also under `--release` in release 1.0); top SIGNOFF OPEN on the two `tool:` items alone, which fail under `--release` | `2026-12-21-tile-scan-enable-tree`, `2026-12-21-top-column-alignment`, `2026-12-21-release-1.0` |
 
 ## What is closed and what is open
 
@@ -89,10 +90,14 @@ Closed, each with its run or check:
   scan stitch keeps each clock gate's flip-flops together, and the hold
   repair pads only endpoints that miss its margin, after the tree and then in
   an ECO on the extracted routes, with the port buffers kept. 1,605 hold
-  cells (4,969 in the first routed tile), and the tile's functional setup
-  margin rose to +63.7 ps (records `2026-12-20-tile-hold-classes`,
-  `2026-12-21-tile-hold-eco`).
-- The tile's clock gates take `scan_en` on a branch of their own.
+  cells (4,969 in the first routed tile) on the layouts of that record
+  (records `2026-12-20-tile-hold-classes`, `2026-12-21-tile-hold-eco`).
+- The tile's `scan_en` is split at the port into a branch for the clock
+  gates and one for the registers, and the gates' branch is drawn after the
+  clock tree with a repeater for the far gates and one for the near ones,
+  kept from the repairs. Shift setup rose from +14.4 to +22.4 ps and hold at
+  FF from +5.8 to +7.2 ps; the tile has 1,546 hold cells (record
+  `2026-12-21-tile-scan-enable-tree`).
 - Tile from RTL to GDS, signed off with the lock compared.
 - Top from RTL to GDS with the spine, an ECO stage on the routed database,
   and every check of sign-off passing but the two below. Its hold repairs
@@ -101,14 +106,18 @@ Closed, each with its run or check:
   the top's earlier +11.3 ps, unless the ECO took 8,007 hold cells, because
   sign-off times the short paths 3 to 6 ps faster than the router (record
   `2026-12-21-top-hold-repairs`).
+- The top's delay chains set every column against one base, so the tiles'
+  registers lie within 5 ps of each other at SS (27 ps apart before) and
+  the reference of the port budgets no longer moves with one engine's
+  local tree (record `2026-12-21-top-column-alignment`).
 - Hand-off views of both levels in one target, each read back
   (`make views`, `make views-check`; integration notes, Hand-off views).
 - Release 1.0: `make signoff` on a clean clone of commit `1270f63` with the
   lock beside it ended with exit 0 in 119 minutes, and
   `signoff run --release` ran on each level (record
   `2026-12-21-release-1.0`).
-- `.ci/run` passed on a fresh clone of commit `c85ab85` with an empty HOME
-  in 14 minutes; CI runs it on every landing.
+- `.ci/run` passed on a fresh clone of commit `1c6efbc` with an empty HOME
+  in 10 minutes; CI runs it on every landing.
 
 Open (the first item is in `signoff/pending`):
 - The tile's bounding box covers the notch, so the sign-off command's
@@ -126,22 +135,28 @@ Open (the first item is in `signoff/pending`):
   differential simulation of the mutated and the original top found no
   difference at any port. The bars are met; this is listed as a weakness of
   the testbench.
-- Two tile margins are below those of the tile before the closure work,
-  though each meets its limit: shift setup +14.4 ps at SS (+22.7 before) and
-  hold +5.8 ps at FF (+6.2 before). The shift margin is set by `scan_en`
-  into the far clock gates, which are clocked 114 ps ahead of the registers,
-  and by the microcode stores' SE pins, whose branch carries the hold cells
-  of the 40 ps input hold budget. Six trials (the repairs seeing the port's
-  driving cell, a tighter skew bound, higher hold margins, a branch for each
-  gate's group) each took more from one margin than they gave the other,
-  so the release tile stands (record `2026-12-21-tile-margin-trials`). A
-  `scan_en` tree drawn whole by the script is the step left untried. Every
-  other margin is better than before: the tile's functional setup (+63.7
-  against +43.4), the top's setup (+125.8 against +36.0) and hold (+12.3
-  against +11.3), and flat setup (+55.7 against +37.1) and hold (+7.6
-  against +6.9).
-- Read flat with the sign-off constraints, the output hold reads -13.2 ps at
-  SS; this figure is not a budget of the block (integration notes,
+- The tile's shift setup is +22.4 ps at SS, 0.3 ps below the +22.7 ps of
+  the tile before the closure work, though it meets its limit. Its limit is
+  now the registers' `scan_en` branch, whose hold cells serve the 40 ps
+  input hold budget at FF (records `2026-12-21-tile-margin-trials`,
+  `2026-12-21-tile-scan-enable-tree`). Every other margin is at or above
+  the layouts before the closure work: the tile's functional setup (+53.4
+  against +43.4) and hold at FF (+7.2 against +6.2), the top's setup
+  (+118.4 against +36.0) and hold at FF (+12.6 against +11.3), and flat
+  setup (+53.2 against +37.1) and hold (+8.1 against +6.9).
+- The top has 6,582 hold cells, 31.7% fewer than the 9,643 of the first
+  tree, short of the third that the closure work aimed at (6,429). The
+  repairs pad every endpoint near the 7 ps margin that hold at FF needs;
+  with a 5 ps margin the top had 5,360 but +9.6 ps of hold (records
+  `2026-12-21-top-hold-repairs`, `2026-12-21-top-column-alignment`).
+- Under the stand-alone SDC the output hold at FF is +1.1 ps (+3.5 ps on
+  the earlier tile), the margin by which the traffic manager's clock may
+  arrive late at FF. The egress lands on its natural arrival and the
+  aligned columns raised the mean that the budget counts from; a chain
+  buffer on the egress would add about 16 ps and was not tried. The
+  sign-off command reads the output hold at +46.1 ps (integration notes).
+- Read flat with the sign-off constraints, the output hold reads -12.1 ps at
+  FF; this figure is not a budget of the block (integration notes,
   Hand-off views).
 
 ## Using the repository
