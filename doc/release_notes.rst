@@ -28,7 +28,7 @@ its record:
   aimed at 5 and 10 ps (record 2026-12-21-top-hold-repairs).
 
 Sign-off reads the top's hold at FF at +12.6 ps (+9.6 ps in 1.0) and its
-setup at SS at +118.4 ps (+129.6 ps), with 6,582 hold cells (5,360) and
+setup at SS at +118.3 ps (+129.6 ps), with 6,582 hold cells (5,360) and
 324.0 mW at the workload (324.0 mW). Every port budget is met as before,
 and the integration notes give the new clock arrival and port timing.
 

@@ -48,7 +48,7 @@ the final layout.
 Figure (top)                    Earlier tile     New tile         New tile,
                                                                   columns aligned
 ==============================  ===============  ===============  ===============
-Setup, func, SS (sign-off)      +125.8 ps        +124.6 ps        +118.4 ps
+Setup, func, SS (sign-off)      +125.8 ps        +124.6 ps        +118.3 ps
 Hold, FF (sign-off)             +12.3 ps         +12.5 ps         +12.6 ps
 Tiles' registers, SS            not measured     566 to 593 ps    584 to 589 ps
 Hold cells                      6,377            6,934            6,582
@@ -99,7 +99,7 @@ inside a tile's L.
 Figure (top, sign-off)                  Earlier tile        New tile, aligned
                                         (margin 7 ps)
 ======================================  ==================  ==================
-Setup, func, SS                         +125.8 ps           +118.4 ps
+Setup, func, SS                         +125.8 ps           +118.3 ps
 Hold, FF / SS                           +12.3 / +22.5 ps    +12.6 / +34.6 ps
 Output hold at FF                       +45.7 ps            +46.1 ps
 Worst hold path at FF                   engine 1 scan hop   egress scan hop
@@ -113,6 +113,23 @@ Wire length                             435,246 um          430,069 um
 Flat setup SS / hold FF                 +55.7 / +7.6 ps     +53.2 / +8.1 ps
 Stand-alone SDC, output hold at FF      +3.5 ps             +1.1 ps
 ======================================  ==================  ==================
+
+Setup and hold of both levels by mode and corner, in ps, from the two whole
+runs (the tile's of record 2026-12-21-tile-scan-enable-tree). The top's
+shift setup on ``clk`` is shown; the bound on ``rst_n`` reads +884.7 ps.
+
+=====  =====  ===========  ==========  ==========  ==========
+Level  Mode   Check        SS          TT          FF
+=====  =====  ===========  ==========  ==========  ==========
+tile   func   setup        +53.4       +140.7      +180.8
+tile   func   hold         +25.4       +13.8       +7.2
+tile   shift  setup        +22.4       +98.2       +134.3
+tile   shift  hold         +25.4       +13.8       +7.2
+top    func   setup        +118.3      +198.4      +240.5
+top    func   hold         +34.6       +20.5       +12.6
+top    shift  setup        +2,999.0    +3,438.2    +3,662.6
+top    shift  hold         +34.6       +20.5       +12.6
+=====  =====  ===========  ==========  ==========  ==========
 
 Own checks on this layout, each passing: ``make xprop-netlist``,
 ``make scan-top``, ``make top-outline-final``, ``make flat-timing``,

@@ -330,7 +330,7 @@ stage was not reached or the figure does not apply.
      - top to GDS on the new tile, columns' chains set against one base,
        whole sign-off with --record: SIGNOFF OPEN on the two tool items,
        28 passed; own checks pass
-     - +118.4 top, +53.2 flat (SS)
+     - +118.3 top, +53.2 flat (SS)
      - 0
      - +12.6 top, +8.1 flat (FF)
      - \-

@@ -39,7 +39,7 @@ only.
 |---|---|---|---|
 | Clock, tile | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | setup +53.4 ps func, +22.4 ps shift at SS (sign-off, extracted) | `2026-12-21-tile-scan-enable-tree` |
 | Hold, tile | SS and FF, 8 ps uncertainty | +7.2 ps at FF, +25.4 ps at SS | `2026-12-21-tile-scan-enable-tree` |
-| Clock, top | as above | setup +118.4 ps func, +884.7 ps shift at SS (the bound on `rst_n`; +2,999 ps on `clk`) (sign-off, extracted; SRAM paths estimates) | `2026-12-21-top-column-alignment` |
+| Clock, top | as above | setup +118.3 ps func, +884.7 ps shift at SS (the bound on `rst_n`; +2,999 ps on `clk`) (sign-off, extracted; SRAM paths estimates) | `2026-12-21-top-column-alignment` |
 | Hold, top | as above | +12.6 ps at FF, +34.6 ps at SS | `2026-12-21-top-column-alignment` |
 | Flat timing | both netlists, each copy's SPEF, both modes | setup +53.2 ps at SS, hold +8.1 ps at FF | `make flat-timing`, `2026-12-21-top-column-alignment` |
 | Clock arrival and skew | (no limit; the port budgets count from the mean) | tile: 204 ps into its registers at SS, 16.5 ps skew; top: mean of all registers 553 / 425 / 350 ps at SS / TT / FF from the `clk` pin (823 / 627 / 512 with the first tree), port registers within 38.3 ps at SS of it (bar 44.5 ps), tiles' registers within 5 ps of each other | `2026-12-21-tile-scan-enable-tree`, `2026-12-21-top-column-alignment`, integration notes |
@@ -142,7 +142,7 @@ Open (the first item is in `signoff/pending`):
   `2026-12-21-tile-scan-enable-tree`). Every other margin is at or above
   the layouts before the closure work: the tile's functional setup (+53.4
   against +43.4) and hold at FF (+7.2 against +6.2), the top's setup
-  (+118.4 against +36.0) and hold at FF (+12.6 against +11.3), and flat
+  (+118.3 against +36.0) and hold at FF (+12.6 against +11.3), and flat
   setup (+53.2 against +37.1) and hold (+8.1 against +6.9).
 - The top has 6,582 hold cells, 31.7% fewer than the 9,643 of the first
   tree, short of the third that the closure work aimed at (6,429). The
