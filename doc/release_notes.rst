@@ -1,13 +1,14 @@
 Release notes
 =============
 
-Release 1.0 of Glandon-PPE is commit ``1270f63``. On a clean clone of that
+Release 1.1 of Glandon-PPE is commit ``5cf4a18``. On a clean clone of that
 commit, placed beside the lock, ``make signoff`` rebuilt both levels from
 synthesis to GDS, ran the sign-off command on each with the lock and the
 record compared, and ran every one of the project's own checks, with exit 0
-in 119 minutes. ``signoff run --release`` then ran on each level (record
-2026-12-21-release-1.0). ``make views`` writes the hand-off views into
-``build/views`` (integration notes, Hand-off views).
+in 75 minutes. ``signoff run --release`` then ran on each level (record
+2026-12-21-release-1.1). Later commits change documents and records only.
+``make views`` writes the hand-off views into ``build/views`` (integration
+notes, Hand-off views).
 
 Changes since release 1.0
 -------------------------
@@ -36,16 +37,17 @@ What is signed off
 ------------------
 
 ``ppe_tile`` is signed off: its whole sign-off run gives SIGNOFF PASS with
-the lock compared, 27 checks passing with the record written. Among the
-checks are timing at SS, TT and FF in both modes with extracted
-parasitics, equivalence, gate simulation of the testbench on the routed
-netlist, coverage, mutants, drop, DRC and LVS.
+the lock and the record compared, 28 checks passing, and so does its run
+under the release bars. Among the checks are timing at SS, TT and FF in
+both modes with extracted parasitics, equivalence, gate simulation of the
+testbench on the routed netlist, coverage, mutants, drop, DRC and LVS.
 
 ``ppe_top`` is not signed off, and so neither is the hierarchy. Its whole
-run gives SIGNOFF OPEN, 28 checks passing with the record written: every
-check passes but the two that the sign-off command cannot judge on a block
-placed with an L-shaped tile (see below), which fail under the release
-bars. The project's outline check stands in for both and passes.
+run gives SIGNOFF OPEN, 29 checks passing with the lock and the record
+compared: every check passes but the two that the sign-off command cannot
+judge on a block placed with an L-shaped tile (see below), and those two
+alone fail under the release bars. The project's outline check stands in
+for both and passes.
 
 The project's own checks pass on these layouts: the four-state check
 on the RTL and on both routed netlists, the latency check, scan shift of

@@ -336,3 +336,15 @@ stage was not reached or the figure does not apply.
      - \-
      - 0 router markers; deck passes
      - 3,827.1 top cell um2
+   * - 2026-12-21-release-1.1
+     - 5cf4a18
+     - make signoff from a clean clone beside the lock: tile SIGNOFF PASS,
+       top SIGNOFF OPEN on the two tool items (29 passed, record compared),
+       own checks pass; --release: tile SIGNOFF PASS, top FAIL on the two
+       tool items alone
+     - +22.4 tile (shift), +118.3 top (SS)
+     - 0
+     - +7.2 tile, +12.6 top (FF)
+     - \-
+     - 0 router markers; both decks pass
+     - same DEFs as the working checkout

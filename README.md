@@ -15,16 +15,21 @@ hardened tiles (`ppe_tile`, two stages each) in one row, plus a top level
 clock net in 16 drawn, from `make pictures` on the layouts of commit
 `5cf4a18`.*
 
-**The hierarchy is not signed off.** The tile is signed off: its whole
-sign-off run gives SIGNOFF PASS with the lock compared. The top's whole run
-gives SIGNOFF OPEN: 28 checks pass, among them DRC, LVS, drop, timing at SS,
-TT and FF in both modes, clocks, mutants and the tile's level. Only the two
-items that the sign-off command cannot judge on a block placed with an
-L-shaped tile stay open (`tool:` rows in `signoff/pending`, with the
-project's outline check standing in). Release 1.0 is commit `1270f63`
-(record `2026-12-21-release-1.0`); the layouts below differ from it in the
-tile's `scan_en` tree, the top's aligned clock columns and the top's 7 ps
-hold margin. The release notes (`doc/release_notes.rst`) list what is
+**Release 1.1 is commit `5cf4a18`. The hierarchy is not signed off.** The
+tile is signed off: its whole sign-off run gives SIGNOFF PASS with the lock
+and the record compared, and so does `signoff run --release`. The top's
+whole run gives SIGNOFF OPEN: 29 checks pass, among them DRC, LVS, drop,
+timing at SS, TT and FF in both modes, clocks, mutants, the record and the
+tile's level. Only the two items that the sign-off command cannot judge on
+a block placed with an L-shaped tile stay open (`tool:` rows in
+`signoff/pending`, with the project's outline check standing in). Under
+`--release` those two items fail, as they must while they are open, and
+every other check passes. A whole `make signoff` on a clean clone of
+`5cf4a18` with the lock beside it rebuilt both levels to the same layouts, gave these verdicts and passed
+every one of the project's own checks in 75 minutes (record
+`2026-12-21-release-1.1`). Release 1.0 (`1270f63`) had the tile without its
+drawn `scan_en` tree and the top without its aligned clock columns and with
+a 5 ps hold margin. The release notes (`doc/release_notes.rst`) list what is
 signed off and every known limit.
 
 ## Targets and results
@@ -33,7 +38,7 @@ Figures marked *estimate* rest on the SRAM's typical-only timing view or on
 the project's own abstract of the SRAM. The layouts are those that commit
 `5cf4a18`'s flow builds, with the tile's drawn `scan_en` tree (`20f0802`)
 and the top's columns aligned (`4d14741`); later commits change documents
-only.
+and records only.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -64,7 +69,7 @@ only.
 | Scan | full scan, eight chains, 200 MHz shift | eight chains of the routed tile and of the routed top shifted in simulation; shift timing met at both levels | scan checks, sign-off |
 | Coverage, mutants | 90% lines and branches; sign-off's mutant bars | 100% lines and branches; tile 100% and 100%, top 29 of 30 and 19 of 20 | sign-off runs |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all of both levels in `build/views`; each read back, port timing of views, model and flat within 2 ps | `make views-check` |
-| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS (also under `--release` in release 1.0); top SIGNOFF OPEN on the two `tool:` items alone, which fail under `--release` | `2026-12-21-tile-scan-enable-tree`, `2026-12-21-top-column-alignment`, `2026-12-21-release-1.0` |
+| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS (also under `--release`); top SIGNOFF OPEN on the two `tool:` items alone, which fail under `--release` | `2026-12-21-tile-scan-enable-tree`, `2026-12-21-top-column-alignment`, `2026-12-21-release-1.1` |
 
 ## What is closed and what is open
 
@@ -112,10 +117,11 @@ Closed, each with its run or check:
   local tree (record `2026-12-21-top-column-alignment`).
 - Hand-off views of both levels in one target, each read back
   (`make views`, `make views-check`; integration notes, Hand-off views).
-- Release 1.0: `make signoff` on a clean clone of commit `1270f63` with the
-  lock beside it ended with exit 0 in 119 minutes, and
+- Release 1.1: `make signoff` on a clean clone of commit `5cf4a18` with the
+  lock beside it ended with exit 0 in 75 minutes, and
   `signoff run --release` ran on each level (record
-  `2026-12-21-release-1.0`).
+  `2026-12-21-release-1.1`). Release 1.0 (`1270f63`) is record
+  `2026-12-21-release-1.0`.
 - `.ci/run` passed on a fresh clone of commit `1c6efbc` with an empty HOME
   in 10 minutes; CI runs it on every landing.
 
