@@ -52,16 +52,15 @@ Each build ran ``make tile-gds THREADS=4`` in a folder of its own from the
 first stage that it changed. Figures are the flow's final reports on the
 extracted routes (``13_final`` and ``13_final_scan``), in ps.
 
-======================================================  ========  ========  =======  =======  ==========
-Build                                                   Setup     Setup     Hold FF  Hold SS  Hold cells
-                                                        func SS   scan SS
-======================================================  ========  ========  =======  =======  ==========
-release flow                                            +55.7     +23.0     +7.6     +27.3    1,600
-1: branch drawn at placement, gates moved to their      +49.8     -16.0     +8.1     +27.1    1,872
-registers, wide routing rule
-2: buffers at the port, gates' repeaters after the tree +34.8     +25.4     +8.1     +26.3    1,540
-3: as 2, functional repair first in the ECO (taken)     +52.5     +25.4     +8.1     +26.3    1,540
-======================================================  ========  ========  =======  =======  ==========
+=========================================================  ========  ========  =======  =======  ==========
+Build                                                      Setup     Setup     Hold FF  Hold SS  Hold cells
+                                                           func SS   scan SS
+=========================================================  ========  ========  =======  =======  ==========
+release flow                                               +55.7     +23.0     +7.6     +27.3    1,600
+1: branch drawn at placement, gates moved, wide rule       +49.8     -16.0     +8.1     +27.1    1,872
+2: buffers at the port, gates' repeaters after the tree    +34.8     +25.4     +8.1     +26.3    1,540
+3: as 2, functional repair first in the ECO (taken)        +52.5     +25.4     +8.1     +26.3    1,540
+=========================================================  ========  ========  =======  =======  ==========
 
 Hold cells here are the cells that the repairs named, counted in the final
 DEF. What failed:
