@@ -122,8 +122,8 @@ Closed, each with its run or check:
   `signoff run --release` ran on each level (record
   `2026-12-21-release-1.1`). Release 1.0 (`1270f63`) is record
   `2026-12-21-release-1.0`.
-- `.ci/run` passed on a fresh clone of commit `1c6efbc` with an empty HOME
-  in 10 minutes; CI runs it on every landing.
+- `.ci/run` passed on a fresh clone of commit `7eca0ec` with an empty HOME
+  in 13 minutes; CI runs it on every landing.
 
 Open (the first item is in `signoff/pending`):
 - The tile's bounding box covers the notch, so the sign-off command's
