@@ -145,6 +145,7 @@ $(TOP)/late_settings.txt: FORCE
 
 # the tile's insertion delay into its registers at each corner, from its views
 STAMP_top_tile_insertion = scripts/clock_insertion.py $(TOP_TILE_LIBS)
+$(BUILD)/stamps/top_tile_insertion.md5: | $(TOP_TILE_LIBS)
 $(TOP)/tile_insertion.txt: $(BUILD)/stamps/top_tile_insertion.md5
 	python3 scripts/clock_insertion.py $(TOP_TILE_LIBS) > $@
 	@cat $@
