@@ -372,3 +372,13 @@ stage was not reached or the figure does not apply.
      - \-
      - 0 router markers; decks pass
      - same DEFs as the working checkout
+   * - 2026-12-22-xprop-key-op-width
+     - a5021a1 and scratch copies
+     - four-state simulation of the RTL, both routed netlists and the ECO
+       netlists; seeded faults in scratch copies
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

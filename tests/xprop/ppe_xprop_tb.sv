@@ -181,9 +181,11 @@ endmodule
 // Watch key_op at every tile by binding to the tile's module, so that the
 // same check runs on the RTL and on the routed netlists, whose flat top
 // names the tiles with escaped identifiers.
-module ppe_xprop_tile_watch (
-  input logic clk,
-  input logic key_op
+module ppe_xprop_tile_watch
+  import ppe_pkg::*;
+(
+  input logic                        clk,
+  input logic [$bits(KEY_NONE)-1:0] key_op
 );
 
   always @(negedge clk) begin
