@@ -16,8 +16,9 @@ set outputs [get_ports {out_* scan_out*}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk rst_n scan_en in_* scan_in*}]
 set_load 4 $outputs
 
-# Budgets count from the mean clock arrival at the port registers, with the
-# functional mode's neighbours unchanged.
+# Budgets count from the mean clock arrival of all the top's registers, which
+# the register nearest it stands for, with the functional mode's neighbours
+# unchanged.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 

@@ -137,8 +137,9 @@ has been run on the design as it stands.
      - The top's I/O delays have no stated clock reference, while the egress
        is over a millimetre from the clock pin.
      - medium
-     - Port delays count from the mean clock arrival at the port registers,
-       and the integration notes publish that arrival for the neighbours.
+     - Port delays count from the mean clock arrival of all the top's
+       registers, which the register nearest it stands for, and the
+       integration notes publish that arrival for the neighbours.
      - Sign-off timing of the top's ports with a built tree.
      - budgets count from the mean arrival; figure published in the integration notes
    * - S3

@@ -17,7 +17,7 @@ Ports of ppe_top
 Port           Dir    Width  Description
 =============  =====  =====  ==========================================================
 ``clk``        in     1      Clock, 1.125 GHz in functional mode, 200 MHz in scan shift
-``rst_n``      in     1      Reset, active low, asynchronous assertion
+``rst_n``      in     1      Reset, active low, may change at any time (section Reset)
 ``in_valid``   in     1      A header is offered on ``in_data`` in this cycle
 ``in_data``    in     576    Header word (window and metadata)
 ``out_valid``  out    1      A header is delivered on ``out_data`` in this cycle
@@ -67,8 +67,9 @@ microcode or table contents hold can change the kind, the target, the word
 index, the bucket, the entry or the reserved bits, or decide whether a header
 is delivered.
 
-A packet of kind 3 passes every stage and lookup unchanged. It executes no
-microcode, causes no table access and its counts are not decremented.
+A packet of kind 3 passes every stage, every lookup and the egress unchanged.
+It executes no microcode, causes no table access and its counts are not
+decremented.
 
 Data packets
 ------------
@@ -282,9 +283,9 @@ Latency
 A header sampled at ``in_*`` on rising edge ``E`` is presented on ``out_*``
 after rising edge ``E + 8(5S+1) + 4``, which is ``E + 92`` for S = 2 (``E +
 52`` for S = 1). Headers leave in the order in which they entered, one per
-cycle at most, and every accepted header leaves exactly once. A run of
-headers on consecutive cycles leaves on consecutive cycles, so throughput is
-one header per cycle.
+cycle at most, and every accepted header leaves exactly once, unless a reset
+discards it (section Reset). A run of headers on consecutive cycles leaves on
+consecutive cycles, so throughput is one header per cycle.
 
 Internally a stage holds a header five cycles (the last stage of a tile six,
 with the exit register), and a lookup takes exactly six register steps from
@@ -296,15 +297,17 @@ Reset
 ``rst_n`` is the only reset and ``clk`` the only clock, so a reset acts on the
 whole pipeline at once. ``rst_n`` is synchronized at the west end and
 distributed through register stages to every unit, with the same depth to
-each.
+each. ``clk`` must run while ``rst_n`` is low, because reset acts on its
+edges. In functional mode ``clk`` runs without pause.
 
 - Assertion: ``rst_n`` may fall at any time. Reset takes effect at every unit
   on the fifth rising edge after ``rst_n`` falls. Up to that edge the pipeline
   runs normally: headers leave egress as usual, and headers offered on the
-  four edges before it are accepted and then discarded with the rest (a
-  configuration write among them may or may not have been applied). At that edge every header
-  in flight is discarded, ``out_valid`` falls, and no lookup or table access
-  is pending.
+  four edges before it are accepted and then discarded with the rest (the
+  last item below says which configuration writes among them are kept). At
+  that edge every header in flight is discarded, ``out_valid`` falls, and no
+  lookup or table access is pending. A header offered on that edge is
+  ignored.
 - While in reset, ``out_valid`` is low and ``in_valid`` is ignored.
 - Release: count as edge 0 the first rising edge at which the synchronizer
   samples ``rst_n`` high. A header offered with ``in_valid`` high at edge 6 or
@@ -314,8 +317,12 @@ each.
   that ``rst_n`` changes at least a setup time away from a rising edge; a
   change inside that window may be seen one edge later.
 - Reset does not clear the microcode stores or the lookup tables. After power-up,
-  their contents are undefined until written. A configuration packet that is in
-  flight when reset takes effect may or may not have been applied.
+  their contents are undefined until written. A configuration write is kept
+  if reset takes effect on or after the edge on which it reaches its store,
+  and is lost otherwise. For a packet accepted on edge ``E``, that edge is
+  ``E + 2 + (5S+1)t + 5j`` for a microcode write to stage ``j`` (0 to S-1) of
+  tile ``t``, and ``E + 1 + (5S+1)t + 5S`` for a write to table ``t``
+  (``E + 2 + 11t + 5j`` and ``E + 11 + 11t`` for S = 2).
 
 Scan
 ----
@@ -326,6 +333,8 @@ order and then through the top level's own flip-flops. The scan flip-flops of
 the kit have an inverting output, so a chain may invert: the order and
 polarity are given by the chain report of each build. ``scan_en`` is held low
 in functional mode. While it is high the functional behaviour is undefined.
+After scan, the microcode stores, the lookup tables and the pipeline are
+undefined: reset the block and write the microcode and the tables again.
 
 Ports of ppe_tile
 -----------------

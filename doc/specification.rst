@@ -236,9 +236,10 @@ and 2 or 5 and 6 the L1 point, and of columns 3 and 4 the root. The
 tile-to-tile paths are timed flat across the hierarchy at both corners
 (see Timing budgets), which covers the variation on these branches.
 
-The top's I/O delays count from the mean clock arrival at its port registers
-(see Timing budgets). The neighbours must clock their own port registers at
-that arrival. The integration notes give its value at each corner.
+The top's I/O delays count from the mean clock arrival of all its registers,
+which the register nearest it stands for (see Timing budgets). The
+neighbours must clock their own port registers at that arrival. The
+integration notes give its value at each corner.
 
 Scan
 ----
@@ -343,13 +344,17 @@ Hold is signed off at the slow and fast corners, and scan shift at 5 ns.
 =============  ==========================  ====================================
 Interface      Budget                      Reference
 =============  ==========================  ====================================
-``in_*``       input delay 0 to 400 ps     mean clock arrival at the ingress
+``in_*``       input delay 0 to 400 ps     mean clock arrival of all the top's
                                            registers
-``out_*``      output delay 0 to 355 ps    mean clock arrival at the egress
-                                           output registers
-tile ports     see the tile constraints    mean clock arrival at the tile's
-                                           port registers
+``out_*``      output delay 0 to 355 ps    mean clock arrival of all the top's
+                                           registers
+tile ports     see the tile constraints    mean clock arrival of all the
+                                           tile's registers
 =============  ==========================  ====================================
+
+In the constraints the register nearest that mean stands for it. The parser
+and the traffic manager clock their port registers at the top's arrival
+(integration notes, Clocking of the neighbours).
 
 Paths between tiles run flop to flop through one 10 um channel, so they have
 the whole cycle for setup and are short for hold. The tile's budgets split
@@ -392,8 +397,8 @@ every input            4,650 ps     -40 ps       ``shift``
 every output           4,650 ps     0            ``shift``
 =====================  ===========  ===========  ===========
 
-Every budget counts from the mean clock arrival at the tile's port registers,
-which is what the top balances to.
+Every budget counts from the mean clock arrival of all the tile's registers,
+which the register nearest it stands for.
 
 The SLVT share is at most 32% of cells.
 

@@ -58,7 +58,7 @@ $(VIEWS)/ppe_%.spef: $(VIEWS)/ppe_%.v scripts/check_spef_names.py
 	python3 scripts/check_spef_names.py --netlist $< --spef $@.new --top ppe_$* || { rm -f $@.new; exit 1; }
 	mv $@.new $@
 
-# clock arrival at the top's port registers, one corner a session
+# clock arrivals of the top, all registers and the port registers, one corner a session
 VIEW_ENV = $(TOP_ENV) TOP_FROM=final TOP_TREE_BUILT=1 VIEWS_OUT=$(VIEWS_RUN)
 $(VIEWS_RUN)/arrival_%.txt: $(VIEW_LAYOUT_STAMP) flow/top/arrival.tcl flow/top/load.tcl flow/top/reports.tcl $(TOP_SDC)
 	@mkdir -p $(@D)

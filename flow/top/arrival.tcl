@@ -1,4 +1,4 @@
-# Top clock arrival at the port registers
+# Top clock arrivals
 
 source $::env(TOP_SCRIPTS)/load.tcl
 source $::env(TOP_SCRIPTS)/reports.tcl
