@@ -104,14 +104,15 @@ Checks seen to fail
 
 Besides the tile alone above, the check failed on two bad inputs:
 
-==========================================  ==================================================
-Bad input                                   What the check said
-==========================================  ==================================================
-no sign-off report of the tile              ``ir: no sign-off report of the tile at ...``:
-                                            FAIL
-instance table with half its names          ``the tile cells draw 13.52 mW, not 1 times
-changed (another netlist)                   27.09 mW``: FAIL
-==========================================  ==================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - What the check said
+   * - no sign-off report of the tile
+     - ``ir: no sign-off report of the tile at ...``: FAIL
+   * - instance table with half its names changed (another netlist)
+     - ``the tile cells draw 13.52 mW, not 1 times 27.09 mW``: FAIL
 
 Not checked
 -----------

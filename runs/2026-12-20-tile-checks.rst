@@ -12,16 +12,16 @@ The check (``make tile-ci``) reads the constraints so that a name that
 matches nothing stops it, and ends non-zero when placement, the supplies,
 clocking or the endpoints fail.
 
-=====================================  ==================================================  ====
-Bad input                              What the check printed                              Exit
-=====================================  ==================================================  ====
-SDC naming port ``key_valid``          ``port 'key_valid' not found`` and a stop           2
+=====================================  ====================================================  ====
+Bad input                              What the check printed                                Exit
+=====================================  ====================================================  ====
+SDC naming port ``key_valid``          ``port 'key_valid' not found`` and a stop             2
 SDC without delays on ``key_*``        ``138 unconstrained endpoint(s), first key_data[0]``  2
-One cell moved onto another            ``Check placement: fail, the placement is not       1
+One cell moved onto another            ``Check placement: fail, the placement is not         1
                                        legal``
-One cell's VDD pin disconnected        ``Check power_grid: fail, 1 supply pin(s) are on    1
+One cell's VDD pin disconnected        ``Check power_grid: fail, 1 supply pin(s) are on      1
                                        no net``
-=====================================  ==================================================  ====
+=====================================  ====================================================  ====
 
 The tile holds no macro, so an illegal macro is caught by the same placement
 check as any other cell. The supply check also caught a real fault during

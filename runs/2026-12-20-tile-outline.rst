@@ -15,18 +15,18 @@ channel, and the height by the 100 um strip less the north margin. Rows are
 0.27 um, so the tile is 333 rows tall (89.91 um). The notch then takes what
 the L does not need:
 
-=====================  ============  ============
-Figure                 Before        After
-=====================  ============  ============
-Bounding box           140 x 90      140 x 89.91
+======================  =============  ===================
+Figure                  Before         After
+======================  =============  ===================
+Bounding box            140 x 90       140 x 89.91
 Notch (x from, y from)  34.992, 49.95  34.992, 44.28
-Notch size             105 x 40      105 x 45.63
-Lower strip            49.95 um      44.28 um (164 rows)
-L area                 8,390 um2     7,796 um2
-Starting utilization   48.2%         51.9%
-Placed utilization     51.0%         54.9%
-WNS at SS, placed      +103.9 ps     +90.5 ps
-=====================  ============  ============
+Notch size              105 x 40       105 x 45.63
+Lower strip             49.95 um       44.28 um (164 rows)
+L area                  8,390 um2      7,796 um2
+Starting utilization    48.2%          51.9%
+Placed utilization      51.0%          54.9%
+WNS at SS, placed       +103.9 ps      +90.5 ps
+======================  =============  ===================
 
 The taller notch gives the top 5.7 um more height for the SRAM, its halo and
 the engine band. The exit edge keeps 44 um for the 577 header outputs.

@@ -74,18 +74,17 @@ sharper slew target, a longer buffer distance, ``repair_clock_tree``: 91 to
 141 ps of spread in every trial). The clock tree stage now drops the fences,
 which have served placement, before the tree is built.
 
-==================================  ==================  ==================
-Tree, placement wires               Fences kept         Fences dropped
-==================================  ==================  ==================
-Levels                              17 to 24            15 to 23
-Clock buffers                       685                 647
-Tree wire                           33,685 um           15,130 um
-Largest slew at a register          197.1 ps            32.7 ps
-Top registers at SS, 5th to 95th    1,000.7 to 1,057.5  958.9 to 970.7 ps
-percentile
-Spread at SS / FF, all sinks        106.9 / 95.4 ps     49.5 / 22.8 ps
-Hold cells, tree stage              11,518              5,633
-==================================  ==================  ==================
+===========================================  ==================  ==================
+Tree, placement wires                        Fences kept         Fences dropped
+===========================================  ==================  ==================
+Levels                                       17 to 24            15 to 23
+Clock buffers                                685                 647
+Tree wire                                    33,685 um           15,130 um
+Largest slew at a register                   197.1 ps            32.7 ps
+Top registers at SS, 5th to 95th percentile  1,000.7 to 1,057.5  958.9 to 970.7 ps
+Spread at SS / FF, all sinks                 106.9 / 95.4 ps     49.5 / 22.8 ps
+Hold cells, tree stage                       11,518              5,633
+===========================================  ==================  ==================
 
 The depth does not change much, because the clock enters at the west edge
 of a 1,300 um strip, but the leaves now stand among their registers.
@@ -115,13 +114,13 @@ Balanced to the tile pins instead (``-no_insertion_delay``, same placement,
 fences kept), the tiles' registers come 30 to 60 ps after the engines at FF,
 and the paths from the top into the tiles lose hold:
 
-==============================  ===================  ===================
+===============================  ===================  ===================
 Worst hold at FF, before repair  Tile registers       Tile pins
-==============================  ===================  ===================
-``res_*`` of tiles 1 to 7       +75.1 ps             -34.2 ps
-ingress into tile 0             +125.1 ps            +27.6 ps
-scan inputs of the tiles        +48.4 ps             -12.5 ps
-==============================  ===================  ===================
+===============================  ===================  ===================
+``res_*`` of tiles 1 to 7        +75.1 ps             -34.2 ps
+ingress into tile 0              +125.1 ps            +27.6 ps
+scan inputs of the tiles         +48.4 ps             -12.5 ps
+===============================  ===================  ===================
 
 The tile's own 40 ps hold budget at its inputs absorbs part of the loss on
 the ingress paths. The hold cells of the pin-balanced tree were not counted,

@@ -55,23 +55,57 @@ of 08:20, and a buffer kept at each input port that met logic or a tile pin
 directly (``in_valid``, ``rst_n``, ``scan_in[1]`` to ``[7]``), which
 sign-off's electrical check asked for.
 
-==================================  ===========  ===========  ===========
-Figure                              First pass   Second pass  Final pass
-==================================  ===========  ===========  ===========
-Global route adjustment             0.2          0.1          0.1
-Overflow over adjusted capacity,    \- / 1,559   \- / 762     220 / 284
-tracks (first route / after repair)
-Setup WNS at SS, global route,      -24.3        -38.8        +1.4
-after repair (ps)
-Setup TNS at SS, same (ps)          -132.1       -779.1       0
-Hold at FF, same (ps)               \-           \-           +5.8
-Detailed route markers              159          0            0
-Router checker on the final wires   154          0            0
-Setup WNS at SS, extracted (ps)     +52.8        +47.3        +31.8
-Hold at SS / FF, extracted (ps)     +15.8 / -2.1 +16.6 / -6.1 +22.9 / +5.6
-Hold TNS, extracted (ps)            -3.6         -114.2       0
-Detailed route (8 threads)          1 min 53 s   3 min 58 s   59 s
-==================================  ===========  ===========  ===========
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First pass
+     - Second pass
+     - Final pass
+   * - Global route adjustment
+     - 0.2
+     - 0.1
+     - 0.1
+   * - Overflow over adjusted capacity, tracks (first route / after repair)
+     - \- / 1,559
+     - \- / 762
+     - 220 / 284
+   * - Setup WNS at SS, global route, after repair (ps)
+     - -24.3
+     - -38.8
+     - +1.4
+   * - Setup TNS at SS, same (ps)
+     - -132.1
+     - -779.1
+     - 0
+   * - Hold at FF, same (ps)
+     - \-
+     - \-
+     - +5.8
+   * - Detailed route markers
+     - 159
+     - 0
+     - 0
+   * - Router checker on the final wires
+     - 154
+     - 0
+     - 0
+   * - Setup WNS at SS, extracted (ps)
+     - +52.8
+     - +47.3
+     - +31.8
+   * - Hold at SS / FF, extracted (ps)
+     - +15.8 / -2.1
+     - +16.6 / -6.1
+     - +22.9 / +5.6
+   * - Hold TNS, extracted (ps)
+     - -3.6
+     - -114.2
+     - 0
+   * - Detailed route (8 threads)
+     - 1 min 53 s
+     - 3 min 58 s
+     - 59 s
 
 The overflow is counted against capacity less the 10% kept for the
 detailed router, and every overflowing edge still had free tracks. Most of

@@ -27,14 +27,14 @@ location was set by hand.
 Results
 -------
 
-=====================  ==========  ===========  ========================
-Case                   Markers     On SRAM nets Kind
-=====================  ==========  ===========  ========================
-Kit view, R90, M5 x    602         602          267 Short, 200 spacing,
-                                                67 corner, 67 end of line
-Kit view, R90, M3 x    442         442          267 Short, 175 spacing
-Own abstract, R0       0           0            none
-=====================  ==========  ===========  ========================
+=====================  ==========  ============  =========================
+Case                   Markers     On SRAM nets  Kind
+=====================  ==========  ============  =========================
+Kit view, R90, M5 x    602         602           267 Short, 200 spacing,
+                                                 67 corner, 67 end of line
+Kit view, R90, M3 x    442         442           267 Short, 175 spacing
+Own abstract, R0       0           0             none
+=====================  ==========  ============  =========================
 
 With the kit's view every one of the 267 pins has a short on M4. The pin is a
 24 nm square on the macro's south edge, and any via onto it puts M4 into the

@@ -26,30 +26,29 @@ clone, each as the recipe runs it, some of them side by side:
 Steps
 -----
 
-=====================================  =======  =======  ==========================================
-Step                                   Started  Minutes  Result
-=====================================  =======  =======  ==========================================
-Tile, synthesis to GDS and views       20:58    5        final DEF ``f0e1edc3...``, equal to the
-                                                         working checkout's
-Tile sign-off (``make signoff``)       21:03    30       SIGNOFF PASS, 28 passed; lock and record
-                                                         (18 of 18) compared
-ECO tile stages, equivalence (by hand) 21:19    4        final DEF ``614e7bfc...``, equal to the
-                                                         working checkout's; EQUIVALENT
-Top, synthesis to GDS                  21:33    7        final DEF ``6ff2a2fe...``, equal to the
-                                                         working checkout's
-Top sign-off (``make signoff``)        21:40    52       SIGNOFF OPEN, 29 passed; lock and record
-                                                         (19 of 19) compared; open only the two
-                                                         ``tool:`` rows
-ECO top stages (by hand)               22:03    3        patched top synthesizes to release 1.1's
-                                                         netlist; ECO GDS merged
-ECO tile sign-off (by hand)            22:03    57       SIGNOFF PASS, 29 passed; lock and record
-                                                         (18 of 18) compared; 15 goals met
-Own checks of release 1.1 (by hand)    22:32    5        all ten pass
-ECO own checks but the drop maps       22:37    7        all eight pass
-(by hand)
-ECO drop maps (by hand)                22:44    0        failed: the ECO tile's sign-off report
-                                                         did not exist yet
-=====================================  =======  =======  ==========================================
+==========================================  =======  =======  ========================================
+Step                                        Started  Minutes  Result
+==========================================  =======  =======  ========================================
+Tile, synthesis to GDS and views            20:58    5        final DEF ``f0e1edc3...``, equal to the
+                                                              working checkout's
+Tile sign-off (``make signoff``)            21:03    30       SIGNOFF PASS, 28 passed; lock and record
+                                                              (18 of 18) compared
+ECO tile stages, equivalence (by hand)      21:19    4        final DEF ``614e7bfc...``, equal to the
+                                                              working checkout's; EQUIVALENT
+Top, synthesis to GDS                       21:33    7        final DEF ``6ff2a2fe...``, equal to the
+                                                              working checkout's
+Top sign-off (``make signoff``)             21:40    52       SIGNOFF OPEN, 29 passed; lock and record
+                                                              (19 of 19) compared; open only the two
+                                                              ``tool:`` rows
+ECO top stages (by hand)                    22:03    3        patched top synthesizes to release 1.1's
+                                                              netlist; ECO GDS merged
+ECO tile sign-off (by hand)                 22:03    57       SIGNOFF PASS, 29 passed; lock and record
+                                                              (18 of 18) compared; 15 goals met
+Own checks of release 1.1 (by hand)         22:32    5        all ten pass
+ECO own checks but the drop maps (by hand)  22:37    7        all eight pass
+ECO drop maps (by hand)                     22:44    0        failed: the ECO tile's sign-off report
+                                                              did not exist yet
+==========================================  =======  =======  ========================================
 
 Every final DEF of the clone has the MD5 of the working checkout's. Release
 1.1's own checks gave the figures of the working checkout: flat timing +53.2
