@@ -382,3 +382,13 @@ stage was not reached or the figure does not apply.
      - \-
      - \-
      - \-
+   * - 2026-12-22-tool-rows-retry
+     - 926309a
+     - sign-off placement, macros and frozen checks alone: the same
+       ``tool:`` failures as before
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
