@@ -139,11 +139,13 @@ Closed, each with its run or check:
   sign-off command on the RTL and, in sign-off's gate simulation, on both
   routed netlists; coverage 100%.
 - The project's own checks, each seen to fail once on a bad input: the
-  four-state reset check on the RTL and on both routed netlists, the latency
-  check, scan shift simulation of the routed tile and top, floorplan and
-  scan check, SLVT share, outline check at the top, flat timing, the drop
-  maps of every instance with the current of each bump, and the read-back of
-  every hand-off view. All pass on these layouts.
+  four-state reset check (the top's `out_valid` and both bits of each
+  tile's `key_op`, record `2026-12-22-xprop-key-op-width`) on the RTL and on
+  both routed netlists, the latency check, scan shift simulation of the
+  routed tile and top, floorplan and scan check, SLVT share, outline check
+  at the top, flat timing, the drop maps of every instance with the current
+  of each bump, and the read-back of every hand-off view. All pass on these
+  layouts.
 - Top clock designed from the floorplan: `clk` at the middle of the north
   edge, a binary spine in the north margin with a tap per column and one
   each for the ingress and the egress, local trees below the taps and delay
@@ -190,13 +192,13 @@ Open (the first two items are in `signoff/pending`):
   placement and macro overlap checks report the notch contents; the
   project's outline check (`make top-outline-final`, part of
   `make signoff`) stands in and finds no cell inside any L (`tool:` rows,
-  tried again with sign-off 1.6d on the layouts of both releases). The
-  hierarchy is therefore not signed off.
+  tried again with sign-off 1.6d on the layouts of both releases, record
+  `2026-12-22-tool-rows-retry`). The hierarchy is therefore not signed off.
 - The top of release 1.2 keeps release 1.1's database, and the sign-off
   command refuses a frozen check whose start equals the final layout, so
   `ppe_top_eco`'s frozen check and its two cell goals stay open as `tool:`
   rows. `make eco-top-frozen` stands in and finds the two DEFs equal byte
-  for byte.
+  for byte (tried again in record `2026-12-22-tool-rows-retry`).
 - Release 1.2's `make signoff` on a clean clone was not run as one
   command to its end: after release 1.1's sign-off runs its remaining steps
   were run by hand in the clone, and the ECO top's whole run and the ECO's
