@@ -37,7 +37,7 @@ What release 1.2 signs off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ECO tile is signed off: the whole run of ``signoff/ppe_tile_eco.toml``
-gives SIGNOFF PASS with 28 checks passing and every goal of the ECO met (at
+gives SIGNOFF PASS with 29 checks passing and every goal of the ECO met (at
 most 520 cells added, none moved, no slack more than 10 ps below release
 1.1's). Its frozen check holds the tile's ports, pins, pin order, outline,
 clock tree and placement to release 1.1's final layout.
@@ -54,6 +54,14 @@ netlists, scan shift of the ECO tile and top, the latency of the patched
 RTL, the SLVT share, flat timing at SS and FF in both modes, the read-back
 of release 1.2's hand-off views and the drop maps of every instance at
 1.25 times the patched workload's power.
+
+On a clean clone of commit ``33edbea``, placed beside the lock, ``make
+signoff`` rebuilt both levels and the ECO to the DEFs of both releases, ran
+the sign-off command on all four configurations with the lock and the
+records compared and every own check of both releases, with exit 0 in 77
+minutes (record 2026-12-22-make-signoff). The commits after ``c310ae0``
+change documents, records, comments, the four-state check and one make
+prerequisite.
 
 Release 1.1
 -----------

@@ -392,3 +392,25 @@ stage was not reached or the figure does not apply.
      - \-
      - \-
      - \-
+   * - 2026-12-22-release-runs
+     - 926309a, 33edbea
+     - ``signoff run --release`` on each configuration: tile and ECO tile
+       PASS, top FAIL on its two ``tool:`` rows alone; ECO top in the
+       record
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - same DEFs as releases 1.1 and 1.2
+   * - 2026-12-22-make-signoff
+     - 33edbea
+     - make signoff on a clean clone beside the lock, one command, exit 0:
+       tile and ECO tile PASS, top and ECO top OPEN on ``tool:`` rows
+       alone, every own check passes
+     - +22.9 ECO tile (shift), +118.3 top (SS)
+     - 0
+     - +7.1 ECO tile, +12.6 top (FF)
+     - \-
+     - 0 router markers; decks pass
+     - same DEFs as releases 1.1 and 1.2

@@ -20,30 +20,27 @@ Release 1.2 adds the codes 13 to 15 (NADD, NSUB, NLT), which add, subtract
 and compare header fields in network order, as an ECO on release 1.1's
 routed tile. A program that used those codes as PASS changes behaviour
 (`doc/release_notes.rst`). The ECO tile is signed off: its whole sign-off
-run (`signoff/ppe_tile_eco.toml`) gives SIGNOFF PASS with 28 checks and its
-15 goals met, the frozen check holding its ports, pins, outline, clock tree
-and placement to release 1.1's. The top of release 1.2 is release 1.1's
-database with the ECO tile. In its whole run (`signoff/ppe_top_eco.toml`)
-26 checks passed, among them DRC, LVS, drop, timing at every corner, gate
-simulation and mutants; its `levels` check read a stale report of an
-earlier tile run, and a run of `levels`, `power` and `ir` after that
-report was removed passed them. Open are the two items that the sign-off command
-cannot judge on a block placed with an L-shaped tile, as in release 1.1,
-and the frozen check with its two cell goals, which the command will not
-run on a layout equal to its start. Each is a `tool:` row in
-`signoff/pending` with a check of the project's own standing in, and they
-fail under `--release`. A last whole run of the ECO top's configuration had not ended at the landing.
-On a clean clone of `c310ae0` with the lock beside it, `make signoff`
-rebuilt every level and the ECO to the same DEFs as the working checkout,
-and gave release 1.1's verdicts again (tile SIGNOFF PASS, record 18 of 18;
-top SIGNOFF OPEN, record 19 of 19) in 94 minutes. The rest of its recipe
-was run by hand in the same clone to fit the time before this landing.
-The ECO tile's sign-off gave SIGNOFF PASS with its record compared, and
-every own check of both releases passed but the ECO's drop maps. Those and
-the ECO top's whole run need the ECO tile's report, which came too late for
-them to end in the clone, so they rest on the working checkout's runs. The
-release runs were made for the ECO tile alone (SIGNOFF PASS under
-`--release`; record `2026-12-21-release-1.2`).
+run (`signoff/ppe_tile_eco.toml`) gives SIGNOFF PASS with 29 checks passing
+and its 15 goals met, the frozen check holding its ports, pins, outline,
+clock tree and placement to release 1.1's. The top of release 1.2 is
+release 1.1's database with the ECO tile. Its whole run
+(`signoff/ppe_top_eco.toml`) gives SIGNOFF OPEN with 28 checks passing,
+among them DRC, LVS, drop, timing at every corner, gate simulation and
+mutants. Open are the two items that the sign-off command cannot judge on a
+block placed with an L-shaped tile, as in release 1.1, and the frozen check
+with its two cell goals, which the command will not run on a layout equal
+to its start. Each is a `tool:` row in `signoff/pending` with a check of
+the project's own standing in, and they fail under `--release`.
+
+On a clean clone of `33edbea` with the lock beside it, `make signoff` ran
+as one command to its end with exit 0 in 77 minutes. It rebuilt every level
+and the ECO to the DEFs of both releases, gave SIGNOFF PASS on the tile and
+the ECO tile and SIGNOFF OPEN on the two tops on their `tool:` rows alone,
+with every record compared, and every own check of both releases passed
+(record `2026-12-22-make-signoff`). The release runs of all four
+configurations are in record `2026-12-22-release-runs`. Commits after
+`c310ae0` change documents, records, comments, the four-state check's
+watcher and one make prerequisite, and rebuild the same layouts.
 
 Release 1.1 (`5cf4a18`) stays buildable as it was: `make tile-gds top-gds`
 rebuilds its databases to the same DEFs, its tile is signed off
@@ -182,10 +179,13 @@ Closed, each with its run or check:
   `signoff run --release` ran on each level (record
   `2026-12-21-release-1.1`). Release 1.0 (`1270f63`) is record
   `2026-12-21-release-1.0`.
-- `.ci/run` passed on a fresh clone of commit `505fe0d`, with the ECO's
-  lock, design, bench, coverage and mutants added, and an empty HOME, in
-  23.6 minutes while a sign-off run shared the machine (13 minutes before
-  the ECO, on `7eca0ec`); CI runs it on every landing.
+- Release 1.2: `make signoff` on a clean clone of commit `33edbea` with
+  the lock beside it, as one command, ended with exit 0 in 77 minutes
+  (record `2026-12-22-make-signoff`).
+- `.ci/run` passed on a fresh clone of commit `33edbea`, with the ECO's
+  lock, design, bench, coverage and mutants, and an empty HOME, in 17.6
+  minutes while `make signoff` shared the machine; CI runs it on every
+  landing.
 
 Open (the first two items are in `signoff/pending`):
 - The tile's bounding box covers the notch, so the sign-off command's
@@ -199,12 +199,6 @@ Open (the first two items are in `signoff/pending`):
   `ppe_top_eco`'s frozen check and its two cell goals stay open as `tool:`
   rows. `make eco-top-frozen` stands in and finds the two DEFs equal byte
   for byte (tried again in record `2026-12-22-tool-rows-retry`).
-- Release 1.2's `make signoff` on a clean clone was not run as one
-  command to its end: after release 1.1's sign-off runs its remaining steps
-  were run by hand in the clone, and the ECO top's whole run and the ECO's
-  drop maps were left to the working checkout. The release runs of
-  `ppe_tile`, `ppe_top` and `ppe_top_eco` were not made in this session
-  (record `2026-12-21-release-1.2`).
 - The bench sees only bits 31:21 of a metadata write-back's result at the
   ports, since the egress merge overwrites M 52:32. In extra draws of the
   tile's mutants, three survivors lay in logic that the ECO did not touch
