@@ -16,7 +16,9 @@ Configuration      Minutes  Verdict                                        Recor
 ``ppe_top``        36       SIGNOFF FAIL, 29 passed; failed placement and  19 of 19
                             macros, the two ``tool:`` rows
 ``ppe_tile_eco``   20       SIGNOFF PASS, 29 passed, goals 15 of 15        18 of 18
-``ppe_top_eco``    \-       not ended at this commit (below)               \-
+``ppe_top_eco``    32       SIGNOFF FAIL, 28 passed; errors frozen and     19 of 19
+                            goals, failed placement and macros, the
+                            ``tool:`` rows alone
 =================  =======  =============================================  =========
 
 ::
@@ -41,4 +43,9 @@ ECO netlist (EQUIVALENT, scan_en low). ``make signoff`` builds both.
 The ECO top's release run was made last, in the clean clone of ``33edbea``
 of record 2026-12-22-make-signoff once its ``make signoff`` had ended, on
 the same DEFs and with an ``--out`` of its own, since one sign-off run of a
-top fits the machine at a time. It had not ended at this commit.
+top fits the machine at a time. It failed on its ``tool:`` rows alone:
+
+::
+
+   SIGNOFF FAIL ppe_top_eco (not signed off): 28 passed; failed: frozen,
+     placement, macros, goals; not applicable: antenna, faults

@@ -395,8 +395,8 @@ stage was not reached or the figure does not apply.
    * - 2026-12-22-release-runs
      - 926309a, 33edbea
      - ``signoff run --release`` on each configuration: tile and ECO tile
-       PASS, top FAIL on its two ``tool:`` rows alone; ECO top in the
-       record
+       PASS, top and ECO top FAIL on their ``tool:`` rows alone (ECO top
+       in the clone of 33edbea)
      - \-
      - \-
      - \-
