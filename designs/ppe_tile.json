@@ -33,6 +33,7 @@
       "rtl/ppe_ingress.sv",
       "rtl/ppe_egress.sv",
       "rtl/ppe_top.sv",
+      "tb/ppe_interface_pkg.sv",
       "tb/ppe_model.sv",
       "tb/ppe_tb.sv"
     ],

@@ -33,6 +33,7 @@
       "build/eco/source/rtl/ppe_ingress.sv",
       "build/eco/source/rtl/ppe_egress.sv",
       "build/eco/source/rtl/ppe_top.sv",
+      "build/eco/source/tb/ppe_interface_pkg.sv",
       "build/eco/source/tb/ppe_model.sv",
       "build/eco/source/tb/ppe_tb.sv"
     ],

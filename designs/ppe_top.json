@@ -33,6 +33,7 @@
   "bench": {
     "top": "ppe_tb",
     "files": [
+      "tb/ppe_interface_pkg.sv",
       "tb/ppe_model.sv",
       "tb/ppe_tb.sv"
     ],

@@ -33,6 +33,7 @@
   "bench": {
     "top": "ppe_tb",
     "files": [
+      "build/eco/source/tb/ppe_interface_pkg.sv",
       "build/eco/source/tb/ppe_model.sv",
       "build/eco/source/tb/ppe_tb.sv"
     ],

@@ -489,3 +489,10 @@ stage and table before the next one, which is exact because the pipeline never
 stalls or reorders. The self-checking testbench (``tb/ppe_tb.sv``) compares
 every egress header with the model, bit for bit where the bits are defined,
 and checks the exact latency. Its runs are listed in the README.
+
+The model and the testbench take every encoding that the ports show (field
+positions, packet kinds, operation codes, operand and write-back codes, the
+entry layout and the hash) from their own package, ``tb/ppe_interface_pkg.sv``,
+typed from the interface guide. They never import ``ppe_pkg``, because a
+wrong value there would then change the RTL and its model alike and no
+header could show it.

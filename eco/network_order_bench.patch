@@ -1,3 +1,16 @@
+diff -ru a/tb/ppe_interface_pkg.sv b/tb/ppe_interface_pkg.sv
+--- a/tb/ppe_interface_pkg.sv
++++ b/tb/ppe_interface_pkg.sv
+@@ -84,6 +84,9 @@
+   localparam logic [3:0] ALU_MAX = 4'd10;
+   localparam logic [3:0] ALU_EQ = 4'd11;
+   localparam logic [3:0] ALU_LT = 4'd12;
++  localparam logic [3:0] ALU_NADD = 4'd13;
++  localparam logic [3:0] ALU_NSUB = 4'd14;
++  localparam logic [3:0] ALU_NLT = 4'd15;
+ 
+   // second operand
+   localparam logic [1:0] OPERAND_B = 2'd0;
 diff -ru a/tb/ppe_model.sv b/tb/ppe_model.sv
 --- a/tb/ppe_model.sv
 +++ b/tb/ppe_model.sv
@@ -138,7 +151,7 @@ diff -ru a/tb/ppe_model.sv b/tb/ppe_model.sv
 diff -ru a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 --- a/tb/ppe_tb.sv
 +++ b/tb/ppe_tb.sv
-@@ -58,6 +58,9 @@
+@@ -59,6 +59,9 @@
      word_t header;
      word_t data;
      word_t mask;
@@ -148,7 +161,7 @@ diff -ru a/tb/ppe_tb.sv b/tb/ppe_tb.sv
    } pending_t;
  
    pending_t pending[$];
-@@ -70,6 +73,55 @@
+@@ -71,6 +74,55 @@
    // program shape of the run
    int key_slot[TILES];
    int operation_turn[STAGES];
@@ -204,7 +217,7 @@ diff -ru a/tb/ppe_tb.sv b/tb/ppe_tb.sv
  
    // egress figures of the sustained run
    bit measuring;
-@@ -137,6 +189,15 @@
+@@ -138,6 +190,15 @@
      if (out_valid !== 1'b0 && out_valid !== 1'b1) fail("out_valid is unknown");
      if (out_valid === 1'b1) begin
        if (pending.size() == 0) fail($sformatf("unexpected header %s", describe(out_data)));
@@ -220,7 +233,7 @@ diff -ru a/tb/ppe_tb.sv b/tb/ppe_tb.sv
        if (pending[0].due != edge_count) begin
          fail($sformatf("header %0d due at edge %0d left at edge %0d: %s", pending[0].serial, pending[0].due,
                         edge_count, describe(out_data)));
-@@ -168,12 +229,18 @@
+@@ -169,12 +230,18 @@
    endtask
  
    // accept, ignore or forget an offered header by the reset rules
@@ -240,7 +253,7 @@ diff -ru a/tb/ppe_tb.sv b/tb/ppe_tb.sv
        model.process(header, entry.data, entry.mask);
        if (header[META_LSB +: KIND_BITS] == KIND_DATA) begin
          lookups_hit += model.lookups_hit;
-@@ -193,6 +260,21 @@
+@@ -194,6 +261,21 @@
      offer(header, edge_count + 1);
    endtask
  
@@ -262,7 +275,7 @@ diff -ru a/tb/ppe_tb.sv b/tb/ppe_tb.sv
    task automatic idle(int cycles = 1);
      repeat (cycles) begin
        @(negedge clk);
-@@ -321,8 +403,14 @@
+@@ -322,8 +404,14 @@
    endfunction
  
    // Step through every operation code of a stage in turn, from a random start.
@@ -277,7 +290,7 @@ diff -ru a/tb/ppe_tb.sv b/tb/ppe_tb.sv
      operation = 4'(operation_turn[stage]);
      operation_turn[stage] = (operation_turn[stage] + 1) % 16;
      return operation;
-@@ -556,6 +644,8 @@
+@@ -574,6 +662,8 @@
      end
      $display("[%0d] %0d headers delivered, %0d discarded by reset, %0d of %0d known lookups hit", edge_count,
               delivered, discarded, lookups_hit, lookups_known);
@@ -286,7 +299,7 @@ diff -ru a/tb/ppe_tb.sv b/tb/ppe_tb.sv
      $display("BENCH PASS");
      $finish;
    endtask
-@@ -879,6 +969,635 @@
+@@ -930,6 +1020,635 @@
      if (measured != cycles || rate != 1.0) fail($sformatf("%0d headers left at %0.3f per cycle", measured, rate));
    endtask
  
@@ -922,7 +935,7 @@ diff -ru a/tb/ppe_tb.sv b/tb/ppe_tb.sv
    // test selection
    initial begin
      model = new();
-@@ -893,11 +1612,15 @@
+@@ -944,11 +1663,15 @@
      lookups_known = 0;
      measuring = 0;
      measured = 0;
@@ -938,7 +951,7 @@ diff -ru a/tb/ppe_tb.sv b/tb/ppe_tb.sv
      if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.889;
      $display("[0] test %s seed %0d period %0.3f ns latency %0d", test_name, seed, period_ns, LATENCY);
      power_up();
-@@ -912,6 +1635,8 @@
+@@ -963,6 +1686,8 @@
        "random": run_random();
        "readback": run_readback();
        "workload": run_workload();

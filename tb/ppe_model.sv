@@ -2,7 +2,7 @@
 
 package ppe_model;
 
-  import ppe_pkg::*;
+  import ppe_interface_pkg::*;
 
   typedef logic [WORD_BITS-1:0] word_t;
   typedef logic [WINDOW_BITS-1:0] window_t;

@@ -4,7 +4,7 @@
 
 module ppe_tb;
 
-  import ppe_pkg::*;
+  import ppe_interface_pkg::*;
   import ppe_model::*;
 
   localparam int LATENCY = TILES * (5 * STAGES_PER_TILE + 1) + 4;
@@ -12,6 +12,7 @@ module ppe_tb;
   localparam int RESET_ACCEPT_EDGES = 6;
   localparam int KEY_SPACE = 16;
   localparam int OBSERVE_PROFILE = 6;
+  localparam int WIDE_PROFILE = 2;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
 
   logic clk;
@@ -425,6 +426,23 @@ module ppe_tb;
     return make_instruction(ALU_PASS, OPERAND_ZERO, WRITEBACK_NONE, 0, 0, 0, OBSERVE_PROFILE, 32'h0);
   endfunction
 
+  // Build the wide-key profile: the last stage of tile t forms its key from
+  // window bytes 8t to 8t+5, and the first stage of tile t+1 writes the
+  // lookup operand over bytes 8t to 8t+3.
+  function automatic instr_t wide_key_word(int stage);
+    int tile;
+    tile = stage / STAGES_PER_TILE;
+    if (stage % STAGES_PER_TILE == STAGES_PER_TILE - 1) begin
+      return make_instruction(ALU_PASS, OPERAND_B, WRITEBACK_NONE, 8 * tile, 8 * tile + 4, 0, WIDE_PROFILE,
+                              random32(), 3'(below(8)));
+    end
+    if (stage % STAGES_PER_TILE == 0 && tile > 0) begin
+      return make_instruction(ALU_MOVE, OPERAND_LOOKUP, WRITEBACK_FIELD, 0, 0, 8 * (tile - 1), WIDE_PROFILE,
+                              random32(), 3'(below(8)));
+    end
+    return make_instruction(ALU_PASS, OPERAND_ZERO, WRITEBACK_NONE, 0, 0, 0, WIDE_PROFILE, random32(), 3'(below(8)));
+  endfunction
+
   function automatic logic [TAG_BITS-1:0] missing_tag(int bucket);
     logic [TAG_BITS-1:0] tag;
     if (below(2) == 0) return empty_tag(bucket);
@@ -573,7 +591,39 @@ module ppe_tb;
     for (int k = 0; k < 10; k++) send(data_header(below(8)));
   endtask
 
-  // config_all: every word and one bucket of every table, read back, then lookups local to each table
+  // Look up keys drawn from all 44 bits, so that every term of the hash
+  // decides the bucket that each engine reads, with a hit in entry 0, in
+  // entry 1, in both, or a miss.
+  task automatic wide_key_lookups();
+    for (int s = 0; s < STAGES; s++) send(microcode_write(s, WIDE_PROFILE, wide_key_word(s)));
+    $display("[%0d] wide keys looked up in every table", edge_count);
+    for (int k = 0; k < 64; k++) begin
+      word_t header;
+      header = data_header(WIDE_PROFILE);
+      for (int t = 0; t < TILES; t++) begin
+        logic [KEY_BITS-1:0] key;
+        int bucket;
+        entry_t own;
+        entry_t other;
+        key = {12'(random32()), random32()};
+        bucket = int'(key_hash(key));
+        header[64 * t +: 32] = key[31:0];
+        header[64 * t + 32 +: 12] = key[43:32];
+        own = make_entry(key, 20'(random32()));
+        other = make_entry(missing_tag(bucket), 20'(random32()));
+        case (below(4))
+          0: send(table_write(t, bucket, {other, own}));
+          1: send(table_write(t, bucket, {own, other}));
+          2: send(table_write(t, bucket, {make_entry(key, 20'(random32())), own}));
+          default: send(table_write(t, bucket, {other, make_entry(missing_tag(bucket), 20'(random32()))}));
+        endcase
+      end
+      send(header);
+    end
+  endtask
+
+  // config_all: every word and one bucket of every table, read back, then
+  // lookups local to each table and lookups of wide keys
   task automatic run_config_all();
     logic [3:0] key_step[TILES];
     logic [3:0] keys[TILES];
@@ -604,6 +654,7 @@ module ppe_tb;
     end
     for (int k = 0; k < 24; k++) send(keyed_data((k % 3 == 0) ? below(KEY_SPACE) : keys[0]));
     $display("[%0d] local lookups sent", edge_count);
+    wide_key_lookups();
   endtask
 
   // hazards: every case of requests that meet

@@ -33,7 +33,7 @@ files=("$rtl_dir/ppe_pkg.sv")
 for file in "$rtl_dir"/*.sv; do
   [ "$file" = "$rtl_dir/ppe_pkg.sv" ] || files+=("$file")
 done
-files+=(models/*.sv tb/models/*.sv tb/ppe_model.sv tests/latency/ppe_latency_tb.sv)
+files+=(models/*.sv tb/models/*.sv tb/ppe_interface_pkg.sv tb/ppe_model.sv tests/latency/ppe_latency_tb.sv)
 for file in "${files[@]}"; do
   [ -f "$file" ] || fail "missing $file"
 done

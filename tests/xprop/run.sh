@@ -46,7 +46,7 @@ else
     "${netlists[@]}" || { echo "XPROP FAIL"; exit 1; }
   files+=("$log_dir/cells.sv" models/*.sv "${netlists[@]}")
 fi
-files+=(tb/ppe_model.sv tests/xprop/ppe_xprop_tb.sv)
+files+=(tb/ppe_interface_pkg.sv tb/ppe_model.sv tests/xprop/ppe_xprop_tb.sv)
 
 # run and keep the log
 mkdir -p "$log_dir"

@@ -134,7 +134,11 @@ Closed, each with its run or check:
   drop map guide, review table and release notes (`doc/`).
 - Reference model and self-checking testbench: ten runs pass under the
   sign-off command on the RTL and, in sign-off's gate simulation, on both
-  routed netlists; coverage 100%.
+  routed netlists; coverage 100%. The bench and model take their encodings
+  from the interface guide, not from the RTL's package, and look up keys of
+  all 44 bits. Of 148 one-line value faults of the package, the bench now
+  fails 118 (52 before), among them the reported `ALU_XOR` at 5 and every
+  hash with a term left out (record `2026-12-23-bench-own-encodings`).
 - The project's own checks, each seen to fail once on a bad input: the
   four-state reset check (the top's `out_valid` and both bits of each
   tile's `key_op`, record `2026-12-22-xprop-key-op-width`) on the RTL and on
@@ -203,6 +207,14 @@ Open (the first two items are in `signoff/pending`):
   ports, since the egress merge overwrites M 52:32. In extra draws of the
   tile's mutants, three survivors lay in logic that the ECO did not touch
   (record `2026-12-21-network-order-eco`).
+- Of the package's one-line value faults, 30 pass the bench. 18 change a
+  value that no RTL module reads, and 8 widen a signal inside the top by a
+  bit that is cut off or never read; this rests on reading the RTL and was
+  not proved. The other 4 change the width of a top port (`in_data` and
+  `out_data` of 577 bits, 7 or 9 scan chains), which a simulation connects
+  with a warning only, and the sign-off command refuses a bench that reads a
+  port's width inside `dut`. No other check was tried on them (record
+  `2026-12-23-bench-own-encodings`).
 - Two of the top's mutants survive, both in lookup engine 2
   (`address_lookup_q` stuck at 1, and its reset value stuck at 1). Either
   holds the engine's result valid high from the third edge after its own
@@ -239,14 +251,18 @@ Open (the first two items are in `signoff/pending`):
 ## Testbench runs
 
 The self-checking testbench (`tb/ppe_tb.sv`) compares every egress header
-with the reference model (`tb/ppe_model.sv`). Release 1.1 has the first ten
-runs. Release 1.2's patch (`eco/network_order_bench.patch`) teaches the
-model codes 13 to 15 and adds the last two.
+with the reference model (`tb/ppe_model.sv`). Both take every encoding that
+the ports show from their own package (`tb/ppe_interface_pkg.sv`), typed from
+the interface guide, and never from the RTL's package, so that a wrong value
+there shows at egress (record `2026-12-23-bench-own-encodings`). Release 1.1
+has the first ten runs. Release 1.2's patch (`eco/network_order_bench.patch`)
+teaches the model codes 13 to 15 and adds the last two. The sign-off command
+allows twelve runs at most.
 
 | Run | What it checks |
 |---|---|
 | `smoke` | Programs every stage and table and passes a few headers |
-| `config_all` | Every microcode word and one bucket of every table, read back, then lookups local to each table |
+| `config_all` | Every microcode word and one bucket of every table, read back, then lookups local to each table, then 64 headers whose eight keys are drawn from all 44 bits, so that every term of the hash decides the bucket |
 | `hazards` | Every case of requests that meet on one word, bucket or slot |
 | `gaps` | Idle cycles between headers |
 | `reset_idle` | Reset alone, then a header at the first edge that accepts one |
@@ -288,7 +304,7 @@ merge, Verilator, Python 3 and the ASAP7 kit of OpenROAD-flow-scripts.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `ppe_pkg.sv` holds every field position and `STAGES_PER_TILE` |
 | `models/` | simulation model of the SRAM macro |
-| `tb/` | reference model, self-checking testbench, clock-gate model |
+| `tb/` | reference model, self-checking testbench, the interface guide's encodings for both, clock-gate model |
 | `eco/` | the RTL, model and testbench patches of release 1.2's network-order ECO |
 | `tests/` | the project's own simulations and checks (four-state, latency, scan, flat timing, views) |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
