@@ -414,3 +414,25 @@ stage was not reached or the figure does not apply.
      - \-
      - 0 router markers; decks pass
      - same DEFs as releases 1.1 and 1.2
+   * - 2026-12-23-bench-own-encodings
+     - 9fbc3f2 and scratch copies
+     - RTL simulation of 148 one-line faults of the package (118 fail the
+       bench, 52 before); lock, design, bench, coverage and mutants of both
+       tops
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 2026-12-23-make-signoff
+     - 9fbc3f2
+     - make signoff on a clean clone beside the lock, one command, exit 0:
+       tile and ECO tile PASS, top and ECO top OPEN on ``tool:`` rows
+       alone, every own check passes
+     - +22.9 ECO tile (shift), +118.3 top (SS)
+     - 0
+     - +7.1 ECO tile, +12.6 top (FF)
+     - \-
+     - 0 router markers; decks pass
+     - same DEFs as releases 1.1 and 1.2

@@ -32,15 +32,16 @@ with its two cell goals, which the command will not run on a layout equal
 to its start. Each is a `tool:` row in `signoff/pending` with a check of
 the project's own standing in, and they fail under `--release`.
 
-On a clean clone of `33edbea` with the lock beside it, `make signoff` ran
-as one command to its end with exit 0 in 77 minutes. It rebuilt every level
+On a clean clone of `9fbc3f2` with the lock beside it, `make signoff` ran
+as one command to its end with exit 0 in 150 minutes. It rebuilt every level
 and the ECO to the DEFs of both releases, gave SIGNOFF PASS on the tile and
 the ECO tile and SIGNOFF OPEN on the two tops on their `tool:` rows alone,
 with every record compared, and every own check of both releases passed
-(record `2026-12-22-make-signoff`). The release runs of all four
-configurations are in record `2026-12-22-release-runs`. Commits after
-`c310ae0` change documents, records, comments, the four-state check's
-watcher and one make prerequisite, and rebuild the same layouts.
+(record `2026-12-23-make-signoff`; the same on `33edbea` in record
+`2026-12-22-make-signoff`). The release runs of all four configurations are
+in record `2026-12-22-release-runs`. Commits after `c310ae0` change
+documents, records, comments, the testbench, the four-state check's watcher
+and one make prerequisite, and rebuild the same layouts.
 
 Release 1.1 (`5cf4a18`) stays buildable as it was: `make tile-gds top-gds`
 rebuilds its databases to the same DEFs, its tile is signed off
@@ -183,11 +184,12 @@ Closed, each with its run or check:
   `signoff run --release` ran on each level (record
   `2026-12-21-release-1.1`). Release 1.0 (`1270f63`) is record
   `2026-12-21-release-1.0`.
-- Release 1.2: `make signoff` on a clean clone of commit `33edbea` with
-  the lock beside it, as one command, ended with exit 0 in 77 minutes
+- Release 1.2: `make signoff` on a clean clone of commit `9fbc3f2` with
+  the lock beside it, as one command, ended with exit 0 in 150 minutes
+  (record `2026-12-23-make-signoff`), as it did on `33edbea` in 77 minutes
   (record `2026-12-22-make-signoff`).
-- `.ci/run` passed on a fresh clone of commit `33edbea`, with the ECO's
-  lock, design, bench, coverage and mutants, and an empty HOME, in 17.6
+- `.ci/run` passed on a fresh clone of commit `9fbc3f2`, with the ECO's
+  lock, design, bench, coverage and mutants, and an empty HOME, in 20.5
   minutes while `make signoff` shared the machine; CI runs it on every
   landing.
 
